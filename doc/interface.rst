@@ -76,7 +76,9 @@ The two chains run in lockstep. ``adc0_valid`` and ``adc1_valid`` must be
 asserted in the same cycles, and ``adc0_start`` and ``adc1_start`` on the same
 sample. The block takes its packet framing from chain 0. The nominal rate is
 640 Msps, 0.457 samples per cycle, and the valid pattern is free. A sample
-with valid low is ignored.
+with valid low is ignored. After a core reset, deliver at least 20 samples
+before the first packet start, because a replay of the first symbol with a
+negative shift reads samples from before the start.
 
 FFT output (east edge, ``core_clk``)
 
@@ -196,7 +198,7 @@ Address Name             Access Reset          Takes effect
 0x02    ``SYMBOL_LENGTH`` RW    5120           next live symbol start
 0x03    ``MIDDLE``       RW     3072           next live symbol start
 0x04    ``THRESHOLD``    RW     0x0400_0000    next live symbol start
-0x05    ``GAINS``        RW     0x0000_0C08    next live symbol start
+0x05    ``GAINS``        RW     0x0000_0F0D    next live symbol start
 0x06    ``RATIO_INIT``   RW     0x8000_0000    next packet start
 0x07    ``DEN_FLOOR``    RW     0x0000_0001    estimator's next symbol
 0x08    ``SHIFT_LIMIT``  RW     0x8000_0000    next live symbol start

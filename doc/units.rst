@@ -74,9 +74,12 @@ Signal              Width      Function
 =================== ========== ================================================
 
 Each lane has a fixed latency of ``LANE_LATENCY`` cycles (``sct_pkg``) and
-carries the tags beside its samples. The output unit writes one beat per valid
+carries the tags beside its samples. ``LANE_LATENCY`` is 9 cycles from
+``lane_valid`` to the lane's output. The output unit writes one beat per valid
 cycle into its FIFO and raises ``space_ok`` while the FIFO has room for every
-beat that can still be in flight.
+beat that can still be in flight. With the FIFO empty and ``fftN_ready`` high,
+an advance that reaches the window in cycle t is on ``fftN_valid`` in cycle
+t + ``ADVANCE_TO_PORT_CYCLES``, which is 12.
 
 Buffer to window
 ----------------

@@ -102,7 +102,7 @@ module sct_output
   end
 
   // Check the in-flight bound
-  no_overflow: assert property (@(posedge clk) disable iff (rst)
+  no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !beat_valid || count != COUNT_BITS'(OUTPUT_DEPTH) || pop);
 
 endmodule

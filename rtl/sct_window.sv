@@ -214,9 +214,9 @@ module sct_window
   end
 
   // Check the advance protocol
-  no_load_with_advance: assert property (@(posedge clk) disable iff (rst) !(win_load && adv_valid));
-  enough_samples: assert property (@(posedge clk) disable iff (rst)
+  no_load_with_advance: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(win_load && adv_valid));
+  enough_samples: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !advance || 32'(words) * WORD_SAMPLES >= 32'(head_offset) + TAP_SPAN);
-  tracked_read: assert property (@(posedge clk) disable iff (rst) !keep_2 || rd_valid);
+  tracked_read: assert property (@(posedge clk) disable iff (rst !== 1'b0) !keep_2 || rd_valid);
 
 endmodule

@@ -3,7 +3,7 @@
 package sct_pkg;
 
   // sizing
-  localparam int LANES = 2;
+  localparam int LANES = 1;
 
   // samples and words
   localparam int SAMPLE_BITS = 12;
@@ -67,10 +67,31 @@ package sct_pkg;
   localparam logic [12:0] SYMBOL_LENGTH_RESET = 13'd5120;
   localparam logic [12:0] MIDDLE_RESET = 13'd3072;
   localparam logic [31:0] THRESHOLD_RESET = 32'h0400_0000;
-  localparam logic [4:0] KP_RESET = 5'd8;
-  localparam logic [4:0] KI_RESET = 5'd12;
+  localparam logic [4:0] KP_RESET = 5'd13;
+  localparam logic [4:0] KI_RESET = 5'd15;
   localparam logic [31:0] RATIO_INIT_RESET = 32'h8000_0000;
   localparam logic [31:0] DEN_FLOOR_RESET = 32'h0000_0001;
   localparam logic [31:0] SHIFT_LIMIT_RESET = 32'h8000_0000;
+
+  // data path
+  localparam int WINDOW_WORDS = 4;
+  localparam int SHIFT_MAX = (LANES * 17) / 8 + 1;
+  localparam int LANE_OFFSET_MAX = (LANES > 1) ? ((LANES - 1) * 17) / 8 + 1 : 0;
+  localparam int TAP_SPAN = LANE_OFFSET_MAX + TAPS;
+  localparam int WINDOW_LATENCY = 1;
+  localparam int LANE_LATENCY = 9;
+  localparam int OUTPUT_DEPTH = 16;
+  localparam int ADVANCE_TO_PORT_CYCLES = WINDOW_LATENCY + LANE_LATENCY + 2;
+
+  // control
+  // The first credit after a core reset leaves on the fifth edge at which a
+  // unit samples its rst low. That edge is the 8th cycle after core_rst_n is
+  // sampled high, behind two synchronizer flops and one fan-out register.
+  localparam int RESET_CREDIT_DELAY = 5;
+  localparam int PRODUCT_BITS = 2 * SUM_BITS + 1;
+  localparam int DIVISOR_BITS = 32;
+  localparam int OVERRUN_DISTANCE = (1 << WORD_ADDR_BITS) - 1;
+  localparam int REPLAY_GUARD_DISTANCE = (1 << WORD_ADDR_BITS) - 2;
+  localparam int WINDOW_SETTLE_CYCLES = 4;
 
 endpackage

@@ -1,0 +1,66 @@
+# Team tools
+
+# The top Makefile and flow/flow.mk both include this file
+ifndef TOOLS_MK_READ
+TOOLS_MK_READ := 1
+
+# Commands, with pinned thread counts
+SYNTH_THREADS := 8
+PNR_THREADS := 8
+SIM_THREADS := 4
+EQUIV_THREADS := 8
+
+SYNTH := gatesyn
+PNR := laypnr -threads $(PNR_THREADS) -no_init -no_splash -exit
+OPENROAD_GUI := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+SIMULATOR ?= poppy sim --threads $(SIM_THREADS)
+EQUIV := eqcheck
+
+# Flow variables for the stock ORFS makefile when it runs on the team's router
+PNR_EXE := /usr/local/bin/laypnr
+
+# Synthesis
+SYNTH_NETLIST := build/sct/synth.v
+SYNTH_REPORTS := build/synth
+
+$(SYNTH_NETLIST): tools/synth.tcl constraints/sct_func.sdc design.json $(RTL_FILES)
+	@mkdir -p build/sct $(SYNTH_REPORTS)
+	@rm -rf build/sct/synth_stages
+	@echo "synthesis: $(words $(RTL_FILES)) RTL files, $(SYNTH_THREADS) threads, log in $(SYNTH_REPORTS)/synth.log"
+	$(SYNTH) tools/synth.tcl $(SYNTH_THREADS) build/sct $(SYNTH_REPORTS) $(RTL_FILES) 2>&1 | tee $(SYNTH_REPORTS)/synth.log
+	@grep -h "FLOW-040" $(SYNTH_REPORTS)/synth.log
+
+# Equivalence of the synthesized netlist with the RTL
+# The checker refuses paths through the build link and inputs in its own folder, so it runs in the real folder with its inputs one level below.
+EQUIV_DIR = $(realpath build)/sct/equiv
+EQUIV_LIBS = $(foreach vt,RVT LVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
+	INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz \
+	OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib)) \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib
+
+.PHONY: equiv-synth
+equiv-synth: $(SYNTH_NETLIST)
+	@rm -rf $(EQUIV_DIR)
+	@mkdir -p $(EQUIV_DIR)/in
+	cp -r build/sct/synth.v build/sct/synth_reference.v build/sct/synth_reference.v.boxes build/sct/synth_stages $(EQUIV_DIR)/in/
+	@{ echo "input_paths:"; \
+	   echo "  - ['in/synth_reference.v', 'in/synth_reference.v.boxes']"; \
+	   echo "  - ['in/synth.v', 'in/synth_reference.v.boxes']"; \
+	   echo "verilog_design1_top: 'sct'"; \
+	   echo "verilog_design2_top: 'sct'"; \
+	   echo "liberty_files:"; \
+	   for lib in $(EQUIV_LIBS); do echo "  - '$$lib'"; done; \
+	   echo "mode: replace"; \
+	   echo "reset: {core_rst_n: 0, cfg_rst_n: 0}"; \
+	   echo "reset_cycles: 16"; \
+	   echo "golden_x: free"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: ['core_clk', 'cfg_clk']"; \
+	   echo "control_rule: off"; \
+	   echo "hints: ['in/synth_stages']"; \
+	   echo "budget_wall_s: 1800"; \
+	   echo "threads: $(EQUIV_THREADS)"; } > $(EQUIV_DIR)/job.yaml
+	@echo "equivalence: synthesized netlist against the RTL, log in $(EQUIV_DIR)/equiv.log"
+	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml 2>&1 | tee equiv.log | grep -E "Verdict|diagnosis"
+
+endif

@@ -1,0 +1,40 @@
+# Layout setup
+
+set platform [file join $::env(FLOW_HOME) platforms asap7]
+set results $::env(RESULTS)
+set_thread_count $::env(THREADS)
+
+# Corners
+define_corners slow fast
+
+# Read the Liberty of both corners
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {R L SL} {
+    set flavor [string map {R RVT L LVT SL SLVT} $vt]
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                   SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+      read_liberty -corner $corner [file join $platform lib NLDM asap7sc7p5t_[format $group $flavor $tag]]
+    }
+  }
+
+  # The memory has a typical view only, so both corners take it and the constraints derate it.
+  read_liberty -corner $corner [file join $platform lib NLDM fakeram7_256x256.lib]
+}
+
+# Read the saved design of the stage before, or the kit's LEF
+if {[info exists ::env(INPUT_DB)]} {
+  read_db $::env(INPUT_DB)
+  set_routing_layers -signal M2-M7 -clock M4-M7
+} else {
+  read_lef [file join $platform lef asap7_tech_1x_201209.lef]
+  foreach vt {R L SL} {
+    read_lef [file join $platform lef asap7sc7p5t_28_${vt}_1x_220121a.lef]
+  }
+  read_lef [file join $platform lef fakeram7_256x256.lef]
+}
+
+# Wire parasitics
+source [file join $platform setRC.tcl]
+
+# Estimate clock wires on M5, which the tree uses, instead of the kit's mixed figure.
+set_wire_rc -clock -layer M5

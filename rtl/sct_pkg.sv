@@ -81,7 +81,11 @@ package sct_pkg;
   localparam int WINDOW_LATENCY = 1;
   localparam int LANE_LATENCY = 9;
   localparam int OUTPUT_DEPTH = 16;
+  // Keep the advance-to-port latency here although no unit reads it, because
+  // the interface figures and the testbench's latency measurement use it.
+  /* verilator lint_off UNUSEDPARAM */
   localparam int ADVANCE_TO_PORT_CYCLES = WINDOW_LATENCY + LANE_LATENCY + 2;
+  /* verilator lint_on UNUSEDPARAM */
 
   // control
   // The first credit after a core reset leaves on the fifth edge at which a

@@ -23,8 +23,14 @@ module sct_reset_sync #(
   end
 
   // Fan out one registered copy per unit
-  always_ff @(posedge clk) begin
-    rst <= {COPIES{held}};
+  // The copies assert with the port as well, so that every unit is in reset
+  // before its first clock edge, whatever state it starts from.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rst <= {COPIES{1'b1}};
+    end else begin
+      rst <= {COPIES{held}};
+    end
   end
 
 endmodule

@@ -1,0 +1,26 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is at the SS
+corner in function mode. Synthesis times ideal clocks with wires estimated by
+fan-out, before any repair, and does not time hold. The replay buffer macros
+have a typical-only timing view, so every figure that involves them is an
+estimate.
+
+======= ============== ======== ======== ======= ======== ======= ==========
+Run     Stage reached  WNS (ps) TNS (ns) Hold    Overflow DRC     Area (um2)
+======= ============== ======== ======== ======= ======== ======= ==========
+synth-1 synthesis      -220     -420     not run not run  not run 62,547
+place-1 placement      -7.2     -0.010   not run not run  not run 59,714
+======= ============== ======== ======== ======= ======== ======= ==========
+
+synth-1 is at LANES = 2 and every later run at LANES = 1. The area is the
+cell area plus the macros.
+
+Records
+-------
+
+* ``synth-1.rst``: first full-size synthesis and the lane count
+* ``place-1.rst``: first placement at LANES = 1, placed timing within 5% of
+  the period, ``signoff run --early`` passed on its DEF (lock, placement,
+  constrained, exceptions and sdc in both modes)

@@ -68,6 +68,7 @@
       "+test=overrun",
       "+test=latency",
       "+test=framing",
+      "+test=closes",
       "+test=reset",
       "+test=reset +seed=2 +verilator+rand+reset+2"
     ]

@@ -50,7 +50,9 @@ values. While the core is in reset, the register port holds ``cfg_ack`` low,
 and a request waits until the core has left reset and performed it. The
 decision port returns no credit while the core is in reset.
 
-A register port reset alone clears only the port front end. An access whose
+A register port reset alone clears only the port front end. ``cfg_ack`` is
+low from the 4th ``cfg_clk`` cycle of the reset on; in its first three cycles
+it may still show an acknowledge that was already on its way. An access whose
 request had already reached the core domain is completed there (a write takes
 effect), but no acknowledge is given to the host. An access that had not
 reached it is lost. The host must start a new access after the reset.
@@ -135,7 +137,8 @@ holds a credit, and spends one per decision. The block returns one credit per
 pulse on ``dmN_credit`` each time it takes a decision out of the FIFO. After a
 core reset the block returns 8 credits on each stream, in 8 consecutive cycles,
 with the first pulse in the 8th ``core_clk`` cycle after the first rising edge
-at which ``core_rst_n`` is sampled high. The demapper's counters must be
+at which ``core_rst_n`` is sampled high (that is, the pulse is sampled high at
+the 8th rising edge after that one). The demapper's counters must be
 cleared by the same core reset and must leave it no later than the block. A
 decision that finds its FIFO full is dropped and counted in ``EVENT_COUNT``.
 
@@ -166,7 +169,8 @@ The port uses a four-phase handshake. The host raises ``cfg_req`` with
 fall before the next request. A write takes effect in the core before
 ``cfg_ack`` rises. An access takes about 5 ``cfg_clk`` cycles plus 6
 ``core_clk`` cycles. An address without a register reads 0 and ignores writes,
-and is acknowledged like any other.
+and is acknowledged like any other. Register bits that the tables below do not
+name read 0 and ignore writes.
 
 Scan (south edge)
 
@@ -256,7 +260,8 @@ Bit  Access Function
 ==== ====== ===============================================================
 0    W1C    Live overrun, sticky. Write 1 to clear.
 1    RO     A replay is running
-2    RO     Live resampling is running (a packet has started)
+2    RO     Live resampling is running (a packet has started and no overrun
+            has stopped it)
 ==== ====== ===============================================================
 
 If an overrun occurs in the same cycle as a write that clears the bit, the bit
@@ -267,6 +272,8 @@ stays set.
 
 ``UPDATE_INDEX`` holds the live output index, counted from 0 at the packet
 start, of the first output sample computed with the most recent ratio update.
+It is written when that live advance takes place, so an update loaded during a
+replay shows only after the replay has ended.
 
 ``UPDATE_COUNT``: bits 15:0 count ratio updates, bits 31:16 symbols skipped by
 the denominator floor.
@@ -289,9 +296,12 @@ frames symbols by output count: symbol s starts at live output index b(s),
 with b(0) = 0 and b(s+1) = b(s) + the symbol length in effect for s. The
 first beat of every symbol carries ``fftN_first``. Live resampling runs until
 the next packet start, so framing continues after the end of a packet and the
-FFT ignores what it does not need. A new packet start ends the old packet's
-live resampling and any replay at once, and clears the loop, the error sum and
-the replay state.
+FFT ignores what it does not need. A new packet start ends any replay at
+once, and clears the loop, the error sum and the replay state. The old
+packet's live resampling ends when the new packet's first word has been
+written, a few cycles after the start strobe. Live beats of the old packet
+decided before that still leave the FFT port, and they can use the zero
+samples with which the packer closed the old packet's last word.
 
 A register write that is acknowledged more than 64 cycles before a live
 symbol start takes effect at that symbol start. One acknowledged closer to it

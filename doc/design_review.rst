@@ -19,45 +19,45 @@ Case  Failing case                                 Severity Fix                 
 R1    At L = 2 the lanes made two samples a cycle  serious  The FFT port carries L samples per beat, goal ``replay_overhead_cycles`` from
       and the FFT port moved one, so a 5,120-               and symbol lengths are multiples of L    ``FIGURE replay_cycles`` of
       sample replay took about 5,144 cycles                                                          ``test=workload``
-R2    A replay moved only the start and ran at the serious  Each record keeps its window middle; a   ``test=ratio_step`` (bit-exact with
-      current ratio, so the window middle missed              replay runs at the integral ratio from   the model), model check
-      by 0.094 samples (37% of the correction)              the start that puts its middle at the    ``test_replay_middle``
+R2    A replay moved only the start and ran at the serious  Each record keeps its window middle; a   ``test=loop`` (ratio step, then a
+      current ratio, so the window middle missed            replay runs at the integral ratio from   replay, bit-exact), model check
+      by 0.094 samples (37% of the correction)              the start that puts its middle at the    ``test_replay_middle_lands_exactly_at_mid_plus_diff``
                                                             corrected position
-R3    Decisions of a replayed symbol entered the   serious  ``dmN_replay`` tags them; they are taken ``test=replay_tags``
+R3    Decisions of a replayed symbol entered the   serious  ``dmN_replay`` tags them; they are taken ``test=loop``
       loop and the error sum                                and credited but never accumulated
-R4    Nothing tied the symbol grid to a sample,    serious  ``adcN_start`` frames packets; traffic   ``test=framing`` (start off a word
+R4    Nothing tied the symbol grid to a sample,    serious  ``adcN_start`` frames packets; traffic   ``test=stress`` (start off a word
       and register writes landed anywhere in a              registers are shadowed to the next       boundary, writes in mid-symbol)
       symbol                                                symbol start, in the model too
-R5    Clock gates stayed shut through a            serious  Every gate's enable is ORed with its     ``sct_reset_tb`` (reset with gates
-      synchronous reset, so stale samples left              domain's registered reset; minimum       closed), four-state check after
-      after release                                         reset lengths are stated                 reset
-R6    The write pointer could overtake a running   serious  Wrap-bit pointers compared every cycle;  ``test=overtake``
+R5    Clock gates stayed shut through a            serious  Every gate's enable is ORed with its     ``sct_reset_tb`` ``test=stall`` and
+      synchronous reset, so stale samples left              domain's registered reset; minimum       ``test=reset`` (gates closed), the
+      after release                                         reset lengths are stated                 four-state check after reset
+R6    The write pointer could overtake a running   serious  Wrap-bit pointers compared every cycle;  ``test=overrun``
       replay or lap live traffic unnoticed                  overtaken replays end at a beat
                                                             boundary, live overrun is sticky
-R7    A core reset alone returned 8 more credits,  serious  The demapper's counter is cleared by the ``sct_reset_tb`` (reset in
-      or lost them, and the link deadlocked                 same reset; the block returns the FIFO   mid-traffic, both release orders)
+R7    A core reset alone returned 8 more credits,  serious  The demapper's counter is cleared by the ``sct_reset_tb`` ``test=credits``
+      or lost them, and the link deadlocked                 same reset; the block returns the FIFO   (mid-traffic, both release orders)
                                                             depth a fixed time after reset
 R8    The replay goal fitted L = 2 only            serious  The goal subtracts 5,120 / L; every run  goal ``replay_overhead_cycles``
                                                             prints ``FIGURE lanes``
-R9    The latency goals bound only the workload,   serious  Goals on the worst latency over all      ``test=latency_worst`` with the
+R9    The latency goals bound only the workload,   serious  Goals on the worst latency over all      ``test=latency`` with the
       and the worst case (a write winning the               runs; 8 cycles for reload and fill       directed case in ``tests/cases``
       first read, taps across two words) reached
       61 cycles against a budget built without it
 R10   The cell limit of 160,000 was read as a      none     Not changed. It is a ceiling at twice    first synthesis count in ``runs/``
       misstated planned size                                the estimate; the planned 80,000 is
                                                             held by the project's own records
-R11   A ratio update across 2.0 selected an        minor    The advance pair is prepared from the    ``test=ratio_step``
+R11   A ratio update across 2.0 selected an        minor    The advance pair is prepared from the    ``test=loop`` (ratios across 2.0)
       advance pair prepared from the old step               step that the adder uses next
 R12   The window flag was stale for one cycle      minor    Reload clears the flag and the prepared  ``test=workload`` (every replay and
       after a reload                                        advances on the same edge                return to live)
-R13   A symbol with one tone index gave a zero     minor    Denominator floor, saturated quotient,   ``test=estimator_limits``
+R13   A symbol with one tone index gave a zero     minor    Denominator floor, saturated quotient,   ``test=loop``
       denominator and a wrapped ratio                       clamped ratio and shift
-R14   Pooling over both streams deadlocked a       minor    Closing follows the streams that carry   ``test=streams``
+R14   Pooling over both streams deadlocked a       minor    Closing follows the streams that carry   ``test=loop``, ``test=stress``
       one-stream packet                                     the symbol (see S1)
 R15   Number formats were open                     minor    Q2.30 ratio, 33-bit step, signed tone    model vectors checked at time zero in
                                                             index, 48-bit sums                       every bench run
-R16   Each symbol at the 3.2 us guard interval     minor    The gap is stated in the specification   ``test=overtake``
-      has a short gap with no whole candidate
+R16   Each symbol at the 3.2 us guard interval     minor    The gap is stated in the specification   no test: the gap follows from the
+      has a short gap with no whole candidate                                                        buffer size
 R17   The north budgets are about 210 ps inside    minor    Port registers stand under their pins    ``signoff`` timing (port budgets)
       the block, not 230 and 250
 ===== ============================================ ======== ======================================== =====================================
@@ -68,21 +68,22 @@ Second review
 ===== ============================================ ======== ======================================== =====================================
 Case  Failing case                                 Severity Fix                                      Covered by
 ===== ============================================ ======== ======================================== =====================================
-S1    Stream enables applied at an ADC symbol      serious  Each decision carries ``dmN_streams``,   ``test=streams``
+S1    Stream enables applied at an ADC symbol      serious  Each decision carries ``dmN_streams``,   ``test=framing``, ``test=stress``
       start, while decisions of an older one-               the streams that carry its symbol; a
       stream symbol were still due, left that               symbol closes on those. Enables only
       symbol waiting for a second stream forever            select what enters the sums
 S2    A replay took its length and guard interval  serious  Each record keeps its own length and     ``test=framing`` (length changed
       from the current register, 768 samples late           middle offset; the replay uses them      before a replay)
       and 768 samples short after a length change
-S3    The error-sum snapshot had no defined time;  serious  The snapshot is the error sum in effect  ``test=latency_sides``, model check
-      taken at the window middle it corrected a             at the symbol's last advance             ``test_snapshot_single_correction``
+S3    The error-sum snapshot had no defined time;  serious  The snapshot is the error sum in effect  ``test=latency``, model check
+      taken at the window middle it corrected a             at the symbol's last advance             ``test_snapshot_at_last_advance_gives_one_correction``
       symbol twice
-S4    Two candidate rules chose different symbols  serious  The candidate is the latest symbol whose ``test=catch_up``
-      while live resampling caught up after a               live resampling ended before the update
+S4    Two candidate rules chose different symbols  serious  The candidate is the latest symbol whose ``test=framing`` (ready low near a
+      while live resampling caught up after a               live resampling ended before the update  symbol's end)
       stall                                                 point; the choice is fixed at the
                                                             request
 S5    The scale of the equalized tone was open,    serious  A decision level of 1 is 256 LSB of y;   every bench run (the demapper model
       so the slope constant was right for only one          the slope constant 20861 is derived      uses the stated scale), model check
-      scale                                                 from it                                  ``test_estimator_offset``
+      scale                                                 from it                                  ``test_recovers_a_known_window_delay``,
+                                                                                                     ``test=loop``
 ===== ============================================ ======== ======================================== =====================================

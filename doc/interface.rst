@@ -32,14 +32,14 @@ while its domain is in reset, so the reset reaches every gated register.
 
 Minimum reset lengths:
 
-============== ===================== =========================================
-Reset          Minimum low time      Covers
-============== ===================== =========================================
-``core_rst_n`` 16 ``core_clk`` cycles synchronizer (2), fan-out (2), clock-gate
-                                     latch (1), credit and FIFO pointers, with
-                                     margin
-``cfg_rst_n``  4 ``cfg_clk`` cycles  synchronizer (2), fan-out (1), port state
-============== ===================== =========================================
+============== ======================= =========================================
+Reset          Minimum low time        Covers
+============== ======================= =========================================
+``core_rst_n`` 16 ``core_clk`` cycles  synchronizer (2), fan-out (2), clock-gate
+                                       latch (1), credit and FIFO pointers, with
+                                       margin
+``cfg_rst_n``  4 ``cfg_clk`` cycles    synchronizer (2), fan-out (1), port state
+============== ======================= =========================================
 
 Both resets may be asserted together or alone, in any order, and released in
 any order.
@@ -192,30 +192,30 @@ Register values that steer traffic are shadowed. A write changes the
 programmed value at once (a read returns it), and the value takes effect at the
 point given in the last column.
 
-======= ================ ====== ============== ===================================
-Address Name             Access Reset          Takes effect
-======= ================ ====== ============== ===================================
-0x00    ``ID``           RO     0x5C70_00LL    (LL is LANES)
-0x01    ``CONTROL``      RW     0x0000_000F    bits 0-1 at the estimator's next
-                                               symbol, bits 2-3 at the next live
-                                               symbol start
-0x02    ``SYMBOL_LENGTH`` RW    5120           next live symbol start
-0x03    ``MIDDLE``       RW     3072           next live symbol start
-0x04    ``THRESHOLD``    RW     0x0400_0000    next live symbol start
-0x05    ``GAINS``        RW     0x0000_0F0D    next live symbol start
-0x06    ``RATIO_INIT``   RW     0x8000_0000    next packet start
-0x07    ``DEN_FLOOR``    RW     0x0000_0001    estimator's next symbol
-0x08    ``SHIFT_LIMIT``  RW     0x8000_0000    next live symbol start
-0x09    ``STATUS``       RO/W1C 0              immediately
-0x0A    ``RATIO``        RO     0x8000_0000
-0x0B    ``RATIO_INT``    RO     0x8000_0000
-0x0C    ``ERROR_SUM``    RO     0
-0x0D    ``UPDATE_INDEX`` RO     0
-0x0E    ``UPDATE_COUNT`` RO     0
-0x0F    ``REPLAY_COUNT`` RO     0
-0x10    ``EVENT_COUNT``  RO     0
-0x11    ``CLEAR``        WO     0              immediately
-======= ================ ====== ============== ===================================
+======= ================== ====== ============== ===================================
+Address Name               Access Reset          Takes effect
+======= ================== ====== ============== ===================================
+0x00    ``ID``             RO     0x5C70_00LL    (LL is LANES)
+0x01    ``CONTROL``        RW     0x0000_000F    bits 0-1 at the estimator's next
+                                                 symbol, bits 2-3 at the next live
+                                                 symbol start
+0x02    ``SYMBOL_LENGTH``  RW     5120           next live symbol start
+0x03    ``MIDDLE``         RW     3072           next live symbol start
+0x04    ``THRESHOLD``      RW     0x0400_0000    next live symbol start
+0x05    ``GAINS``          RW     0x0000_0F0D    next live symbol start
+0x06    ``RATIO_INIT``     RW     0x8000_0000    next packet start
+0x07    ``DEN_FLOOR``      RW     0x0000_0001    estimator's next symbol
+0x08    ``SHIFT_LIMIT``    RW     0x8000_0000    next live symbol start
+0x09    ``STATUS``         RO/W1C 0              immediately
+0x0A    ``RATIO``          RO     0x8000_0000
+0x0B    ``RATIO_INT``      RO     0x8000_0000
+0x0C    ``ERROR_SUM``      RO     0
+0x0D    ``UPDATE_INDEX``   RO     0
+0x0E    ``UPDATE_COUNT``   RO     0
+0x0F    ``REPLAY_COUNT``   RO     0
+0x10    ``EVENT_COUNT``    RO     0
+0x11    ``CLEAR``          WO     0              immediately
+======= ================== ====== ============== ===================================
 
 ``CONTROL``
 

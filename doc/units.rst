@@ -35,21 +35,21 @@ Accumulator to window
 The accumulator sends one set of signals, registered, to both windows. An
 advance reaches the windows one cycle after the accumulator decided it.
 
-===================== ===== ===================================================
-Signal                Width Function
-===================== ===== ===================================================
-``win_load``          1     Restart the window at a new first tap
-``win_load_word``     12    Word pointer (with wrap bit) of lane 0's first tap
-``win_load_offset``   4     Sample of that word, 0 to 9
-``adv_valid``         1     An advance: serve the lanes' taps from the current
-                            first tap, then move it
-``adv_shift``         3     Samples that lane 0's first tap moves after this
-                            advance
-``adv_lane_offset``   2 x L Lane j's first tap relative to lane 0's (lane 0: 0)
+===================== ====== ===================================================
+Signal                Width  Function
+===================== ====== ===================================================
+``win_load``          1      Restart the window at a new first tap
+``win_load_word``     12     Word pointer (with wrap bit) of lane 0's first tap
+``win_load_offset``   4      Sample of that word, 0 to 9
+``adv_valid``         1      An advance: serve the lanes' taps from the current
+                             first tap, then move it
+``adv_shift``         3      Samples that lane 0's first tap moves after this
+                             advance
+``adv_lane_offset``   2 x L  Lane j's first tap relative to lane 0's (lane 0: 0)
 ``adv_mu``            14 x L Fractional delay of each lane
-``adv_replay``        1     Tag: the beat belongs to a replay
-``adv_first``         1     Tag: first beat of a symbol
-===================== ===== ===================================================
+``adv_replay``        1      Tag: the beat belongs to a replay
+``adv_first``         1      Tag: first beat of a symbol
+===================== ====== ===================================================
 
 The window returns ``win_ready`` (registered). The accumulator decides an
 advance in cycle t only when ``win_ready`` of both windows and ``space_ok`` of

@@ -44,7 +44,7 @@ Timing
    Endpoint: g_chain[1].g_lane[0].u_lane.g_component[1].term[0][21]$_DFF_P_
                                     -2.67   slack (VIOLATED)
 
-Only two endpoints miss. The worst is the estimator's weight |d|^2, a 7-bit
+Only two endpoints miss. The worst is the estimator's weight (the squared decision magnitude), a 7-bit
 square built as a chain of six full adders behind an input register with a
 fan-out of 22. The second is a carry chain of the Farrow lane's branch sum.
 Both are within the 5% of the period (36 ps) that this stage allows, so no

@@ -43,7 +43,7 @@ lock:
 	signoff lock
 
 bench:
-	signoff run signoff/sct.toml --only lock,design,bench
+	signoff run signoff/sct.toml --only lock,design,bench,mutants
 
 synth: $(SYNTH_NETLIST)
 

@@ -24,3 +24,5 @@ Records
 * ``place-1.rst``: first placement at LANES = 1, placed timing within 5% of
   the period, ``signoff run --early`` passed on its DEF (lock, placement,
   constrained, exceptions and sdc in both modes)
+* ``mutants-1.rst``: first mutant draw, 27 of 30 and 19 of 20 caught, four
+  survivors

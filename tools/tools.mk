@@ -32,12 +32,14 @@ $(SYNTH_NETLIST): tools/synth.tcl constraints/sct_func.sdc design.json $(RTL_FIL
 
 # Equivalence of the synthesized netlist with the RTL
 # The checker refuses paths through the build link and inputs in its own folder, so it runs in the real folder with its inputs one level below.
-EQUIV_DIR = $(realpath build)/sct/equiv
+EQUIV_DIR = $(realpath build)/equiv
 EQUIV_LIBS = $(foreach vt,RVT LVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
 	INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz \
 	OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib)) \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib
 
+# The reference leaves x where a case has no default and where a read can pass the end of an array, and synthesis fills these freely.
+# Let such an x take any value, or the x-filled cones find no partner register. That needs free registers, so the job names a mode.
 .PHONY: equiv-synth
 equiv-synth: $(SYNTH_NETLIST)
 	@rm -rf $(EQUIV_DIR)
@@ -53,14 +55,14 @@ equiv-synth: $(SYNTH_NETLIST)
 	   echo "mode: replace"; \
 	   echo "reset: {core_rst_n: 0, cfg_rst_n: 0}"; \
 	   echo "reset_cycles: 16"; \
-	   echo "golden_x: free"; \
+	   echo "golden_x: dont_care"; \
 	   echo "coarse_cells: true"; \
 	   echo "clock: ['core_clk', 'cfg_clk']"; \
 	   echo "control_rule: off"; \
 	   echo "hints: ['in/synth_stages']"; \
-	   echo "budget_wall_s: 1800"; \
+	   echo "budget_wall_s: 900"; \
 	   echo "threads: $(EQUIV_THREADS)"; } > $(EQUIV_DIR)/job.yaml
 	@echo "equivalence: synthesized netlist against the RTL, log in $(EQUIV_DIR)/equiv.log"
-	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml 2>&1 | tee equiv.log | grep -E "Verdict|diagnosis"
+	cd $(EQUIV_DIR) && { $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; grep -E "Verdict|diagnosis" equiv.log; exit $$status; }
 
 endif

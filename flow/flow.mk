@@ -52,3 +52,16 @@ picture: $(RESULTS)/placed.png
 # Floorplan and scan targets
 check_floorplan: $(RESULTS)/placed.odb
 	python3 scripts/check_floorplan.py --floorplan $(RESULTS)/pdn.def --placed $(RESULTS)/placed.def --flow $(FLOW_DIR)
+
+.PHONY: cts route
+
+cts: $(RESULTS)/cts.odb
+route: $(RESULTS)/final.odb
+
+# Clock tree, timing repair at both corners
+$(RESULTS)/cts.odb: $(FLOW_DIR)/cts.tcl $(RESULTS)/placed.odb $(SETUP) $(SDC)
+	INPUT_DB=$(RESULTS)/placed.odb $(PNR) $(FLOW_DIR)/cts.tcl 2>&1 | tee $(RESULTS)/cts.log; test $${PIPESTATUS[0]} -eq 0
+
+# Global and detailed routing, antennas and fill
+$(RESULTS)/final.odb: $(FLOW_DIR)/route.tcl $(RESULTS)/cts.odb $(SETUP) $(SDC)
+	INPUT_DB=$(RESULTS)/cts.odb $(PNR) $(FLOW_DIR)/route.tcl 2>&1 | tee $(RESULTS)/route.log; test $${PIPESTATUS[0]} -eq 0

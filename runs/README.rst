@@ -12,6 +12,7 @@ Run     Stage reached  WNS (ps) TNS (ns) Hold    Overflow DRC     Area (um2)
 ======= ============== ======== ======== ======= ======== ======= ==========
 synth-1 synthesis      -220     -420     not run not run  not run 62,547
 place-1 placement      -7.2     -0.010   not run not run  not run 59,714
+route-1 routed         -9.9     -0.019   +5.0    0        0       not run
 ======= ============== ======== ======== ======= ======== ======= ==========
 
 synth-1 is at LANES = 2 and every later run at LANES = 1. The area is the
@@ -24,5 +25,7 @@ Records
 * ``place-1.rst``: first placement at LANES = 1, placed timing within 5% of
   the period, ``signoff run --early`` passed on its DEF (lock, placement,
   constrained, exceptions and sdc in both modes)
+* ``route-1.rst``: first clock tree and route, clean route, setup -9.9 ps
+  after extraction
 * ``mutants-1.rst``: first mutant draw, 27 of 30 and 19 of 20 caught, four
   survivors

@@ -120,12 +120,13 @@ registered at the port as the decision inputs are.
 Not checked
 -----------
 
-* Equivalence of this netlist with the RTL was not proved. With registers
-  free and the resets held for 16 cycles, and again for 4, the checker ran
-  out of its budget (30 and 15 minutes). With the reset mode it ran out as
-  well, and with registers paired by name it stopped on a register without a
-  partner. A proof unit by unit is the next try, so ``make equiv-synth``
-  fails until then.
+* Equivalence of the LANES = 2 netlist with the RTL was not proved: the
+  checker ran out of its budget or could not pair 625 registers. The cause was
+  x in the reference (case statements without a default, reads past an array's
+  end), which synthesis may fill freely. With those x taken as don't-care,
+  ``make equiv-synth`` proves the LANES = 1 netlist equal to the RTL in 50 s
+  from a start in reset, with glitches and crossings between the clocks left
+  unchecked. It is not in CI yet.
 * Hold is not timed in synthesis. No layout, overflow or DRC figure exists
   yet.
 * The SLVT share is 0 in the netlist by construction. It is measured again

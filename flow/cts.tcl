@@ -1,0 +1,305 @@
+# Clock tree and timing repair
+
+source [file join [file dirname [info script]] setup.tcl]
+read_sdc $::env(SDC)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Split pins into groups of at most size, halving each group across its longer side
+proc scan_enable_groups {pins size} {
+  if {[llength $pins] <= $size} {
+    return [list $pins]
+  }
+  set xs [lmap pin $pins {lindex $pin 1}]
+  set ys [lmap pin $pins {lindex $pin 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $pins]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [scan_enable_groups [lrange $sorted 0 $half-1] $size] \
+                 [scan_enable_groups [lrange $sorted $half end] $size]]
+}
+
+# Build a balanced buffer tree for the given pins, sixteen pins a leaf and eight buffers a branch
+proc scan_enable_tree {pins prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set fanout 16
+  set level 0
+  while {1} {
+    set inputs {}
+    set index 0
+    foreach group [scan_enable_groups $pins $fanout] {
+      set x [expr {round([tcl::mathop::+ {*}[lmap pin $group {lindex $pin 1}]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap pin $group {lindex $pin 2}]] / double([llength $group]))}]
+      set name "${prefix}_${level}_${index}"
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block $name]
+      [$buffer findITerm Y] connect $net
+      foreach pin $group {
+        [lindex $pin 0] connect $net
+      }
+      lappend inputs [list [$buffer findITerm A] $x $y]
+      incr index
+    }
+    puts "cts: $prefix level $level has $index buffers"
+    set pins $inputs
+    set fanout 8
+    incr level
+    if {[llength $pins] == 1} {
+      return [lindex $pins 0 0]
+    }
+  }
+}
+
+# Collect the scan enable pins behind the buffers and inverters of placement
+# Repair at placement buffered scan_en as a chain about twenty cells deep, which skews the
+# enable across the chains. The tree is built again with the same depth to every pin.
+set enable_net [[$block findBTerm scan_en] getNet]
+set enable_pins {0 {} 1 {}}
+set old_cells {}
+set nets [list $enable_net 0]
+while {$nets ne {}} {
+  set next {}
+  foreach {net inverted} $nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB)} $master]} {
+        lappend old_cells $inst
+        lappend next [[$inst findITerm Y] getNet] $inverted
+      } elseif {[regexp {^(INV|CKINV)} $master]} {
+        lappend old_cells $inst
+        lappend next [[$inst findITerm Y] getNet] [expr {!$inverted}]
+      } else {
+        set box [$inst getBBox]
+        dict lappend enable_pins $inverted [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] \
+                                                       [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+  }
+  set nets $next
+}
+puts "cts: scan_en reaches [llength [dict get $enable_pins 0]] pins, and [llength [dict get $enable_pins 1]]\
+  inverted, through [llength $old_cells] buffers and inverters"
+
+# Remove the old buffers and inverters
+dict for {inverted pins} $enable_pins {
+  foreach pin $pins {
+    [lindex $pin 0] disconnect
+  }
+}
+foreach inst $old_cells {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+
+# Build the new trees from the port
+[scan_enable_tree [dict get $enable_pins 0] scan_en_tree] connect $enable_net
+if {[dict get $enable_pins 1] ne {}} {
+  set inverter [odb::dbInst_create $block [$db findMaster INVx4_ASAP7_75t_R] scan_en_tree_inverter]
+  set root [scan_enable_tree [dict get $enable_pins 1] scan_en_tree_inverted]
+  lassign [[$root getInst] getLocation] x y
+  $inverter setLocation $x $y
+  $inverter setPlacementStatus PLACED
+  set net [odb::dbNet_create $block scan_en_tree_inverted]
+  [$inverter findITerm A] connect $enable_net
+  [$inverter findITerm Y] connect $net
+  $root connect $net
+}
+global_connect
+
+# Size the new tree
+# Free scan_en while repair sizes its buffers, because repair leaves a net under case analysis
+# alone. Function-mode timing holds it at 0 again afterwards.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+
+# Take the memories off the clock
+# The tree builder would give the macros a tree of their own, clocked apart from the registers
+# they exchange data with. They join the register tree once it is built.
+set memories {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
+    set pin [$inst findITerm clk]
+    lappend memories [list $pin [[$pin getNet] getName]]
+    $pin disconnect
+  }
+}
+puts "cts: [llength $memories] memory clock pins taken off the clock"
+
+# Build the clock trees
+# Bound the skew, because otherwise the builder spends skew on data paths.
+clock_tree_synthesis -max_skew 30 -max_slew 60
+set_propagated_clock [all_clocks]
+
+# Find the leaf nets of each ungated register tree
+# A leaf counts when it drives a flip-flop's clock pin directly, so it has the clock's own
+# polarity. Nets behind clock gates are left out, since the memories are clocked free.
+set leaves {}
+set parents {}
+foreach memory $memories {
+  set root [lindex $memory 1]
+  if {[dict exists $leaves $root]} {
+    continue
+  }
+  set found {}
+  set nets [list [$block findNet $root]]
+  while {$nets ne {}} {
+    set next {}
+    foreach net $nets {
+      set register ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+          set output [[$inst findITerm Y] getNet]
+          dict set parents [$output getName] $net
+          lappend next $output
+        } elseif {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+          set register $iterm
+        }
+      }
+      if {$register ne "" && [dict exists $parents [$net getName]]} {
+        set box [[[$net getFirstOutput] getInst] getBBox]
+        lappend found [list $net [expr {([$box xMin] + [$box xMax]) / 2}] \
+                                 [expr {([$box yMin] + [$box yMax]) / 2}] $register]
+      }
+    }
+    set nets $next
+  }
+  if {$found eq {}} {
+    error "cts: the clock $root has no register leaf for the memories"
+  }
+  dict set leaves $root $found
+}
+
+# Hang each memory on the register tree
+# Each memory gets a clock buffer of its own at the mouth of its pin channel, like a leaf of the
+# nearest register leaf. Its input taps the branch above that leaf whose arrival comes closest
+# to the leaf registers' without passing it. The clock pins of the north row lie at the far end of
+# their channels, so their wire would make them late on the leaf's own branch.
+set core_middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+foreach memory $memories {
+  lassign $memory pin root
+  set inst [$pin getInst]
+  set box [$inst getBBox]
+  lassign [$pin getAvgXY] valid x y
+  if {$y > $core_middle} {
+    set mouth [expr {[$box yMin] - 1000}]
+  } else {
+    set mouth [expr {[$box yMax] + 1000}]
+  }
+
+  # Nearest register leaf
+  set best ""
+  foreach leaf [dict get $leaves $root] {
+    lassign $leaf net leaf_x leaf_y register
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $mouth)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  lassign $best leaf_net leaf_x leaf_y register
+  set driver [[$leaf_net getFirstOutput] getInst]
+  set target [get_property [get_pins [$register getName]] arrival_max_rise]
+
+  # New clock buffer at the channel mouth
+  set name "[$inst getName]_clock_buffer"
+  set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+  $buffer setLocation $x $mouth
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "${name}_net"]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  global_connect
+
+  # Try the branches up to five levels above the leaf, never the port's own net
+  set tap [dict get $parents [$leaf_net getName]]
+  set candidates {}
+  while {[llength $candidates] < 5 && [llength [$tap getBTerms]] == 0} {
+    [$buffer findITerm A] connect $tap
+    estimate_parasitics -placement
+    lappend candidates [list $tap [get_property [get_pins [$pin getName]] arrival_max_rise]]
+    [$buffer findITerm A] disconnect
+    if {![dict exists $parents [$tap getName]]} {
+      break
+    }
+    set tap [dict get $parents [$tap getName]]
+  }
+  set ranked [lsort -real -index 1 $candidates]
+  set choice [lindex $ranked 0]
+  foreach candidate $ranked {
+    if {[lindex $candidate 1] <= $target} {
+      set choice $candidate
+    }
+  }
+  lassign $choice tap arrival
+  [$buffer findITerm A] connect $tap
+  puts [format "cts: %s clocked from %s at %.1f ps, its leaf registers at %.1f ps" \
+    [$inst getName] [$tap getName] $arrival $target]
+}
+detailed_placement
+
+# Constrain again with the built tree
+# The port budgets count from the mean clock arrival, which only exists once the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+# Report the tree before repair
+set report [file join $results cts_timing.rpt]
+estimate_parasitics -placement
+report_clock_latency > $report
+report_clock_skew >> $report
+report_clock_skew -hold >> $report
+foreach corner {slow fast} {
+  set scene [sta::find_corner $corner]
+  puts "cts: before repair at $corner, setup [format %.1f [expr {[sta::worst_slack_scene $scene max] * 1e12}]] ps,\
+    hold [format %.1f [expr {[sta::worst_slack_scene $scene min] * 1e12}]] ps"
+}
+
+# Repair setup, then hold at both corners
+# The hold delay cells are freed only for hold repair.
+repair_timing -setup -setup_margin 5
+unset_dont_use {HB*xp67_ASAP7*}
+repair_timing -hold -hold_margin 10
+set_dont_use {HB*xp67_ASAP7*}
+detailed_placement
+check_placement -verbose
+
+# Save the design with its tree
+write_db [file join $results cts.odb]
+
+# Report timing at both corners
+estimate_parasitics -placement
+report_clock_latency >> $report
+report_clock_skew >> $report
+report_clock_skew -hold >> $report
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew capacitance fanout} -format full_clock_expanded >> $report
+report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew capacitance fanout} -format full_clock_expanded >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
+foreach corner {slow fast} {
+  set scene [sta::find_corner $corner]
+  puts "cts: at $corner, setup [format %.1f [expr {[sta::worst_slack_scene $scene max] * 1e12}]] ps\
+    (total [format %.1f [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}]] ps),\
+    hold [format %.1f [expr {[sta::worst_slack_scene $scene min] * 1e12}]] ps\
+    (total [format %.1f [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]] ps)"
+}
+puts "cts: [llength [$block getInsts]] instances"

@@ -185,6 +185,26 @@ package sct_ref_pkg;
     return 0;
   endfunction
 
+  // Quotient of N and D both shifted right by a given amount
+  function automatic longint shifted_quotient(logic signed [127:0] numerator_full,
+                                              logic signed [127:0] denominator_full, int shift);
+    logic signed [127:0] numerator;
+    logic signed [127:0] denominator;
+    logic signed [127:0] absolute;
+    logic signed [127:0] quotient;
+    numerator = numerator_full >>> shift;
+    denominator = denominator_full >>> shift;
+    if (denominator <= 0) begin
+      return 0;
+    end
+    absolute = (numerator < 0) ? -numerator : numerator;
+    quotient = (absolute <<< QUOTIENT_SHIFT) / denominator;
+    if (quotient > 128'(QUOTIENT_LIMIT)) begin
+      quotient = 128'(QUOTIENT_LIMIT);
+    end
+    return (numerator < 0) ? -longint'(quotient) : longint'(quotient);
+  endfunction
+
   // Close a symbol: slope, skip and timing error
   function automatic close_t close_symbol(sums_t sums, longint den_floor);
     close_t result;
@@ -194,10 +214,6 @@ package sct_ref_pkg;
     logic signed [127:0] t0;
     logic signed [127:0] t1;
     logic signed [127:0] floor_value;
-    logic signed [127:0] numerator;
-    logic signed [127:0] denominator;
-    logic signed [127:0] absolute;
-    logic signed [127:0] quotient;
     int shift;
 
     s0 = 128'(signed'(sums.s0));
@@ -224,15 +240,7 @@ package sct_ref_pkg;
     if (shift < 0) begin
       shift = 0;
     end
-    numerator = result.numerator >>> shift;
-    denominator = result.denominator >>> shift;
-
-    absolute = (numerator < 0) ? -numerator : numerator;
-    quotient = (absolute <<< QUOTIENT_SHIFT) / denominator;
-    if (quotient > 128'(QUOTIENT_LIMIT)) begin
-      quotient = 128'(QUOTIENT_LIMIT);
-    end
-    result.quotient = (numerator < 0) ? -longint'(quotient) : longint'(quotient);
+    result.quotient = shifted_quotient(result.numerator, result.denominator, shift);
 
     result.error = (-result.quotient * longint'(SLOPE_SCALE)) >>> 2;
     return result;

@@ -18,6 +18,7 @@ module sct_tb;
   localparam real TWO_PI = 6.283185307179586;
   localparam real TIMING_UNIT = 1073741824.0;
   localparam logic [7:0] register_order [4] = '{REG_THRESHOLD, REG_RATIO_INIT, REG_DEN_FLOOR, REG_SHIFT_LIMIT};
+  localparam int normalization_bits [5] = '{41, 42, 43, 44, 49};
 
   typedef struct packed {
     logic [BEAT_BITS-1:0] data_i;
@@ -208,7 +209,7 @@ module sct_tb;
   longint samples_sent = 0;
   longint last_word_cycle = 0;
 
-  // Buffer slots as the packer fills them (one per sample, padding unknown)
+  // Buffer slots as the packer fills them (one per sample, padding included)
   int slot_i [CHAINS][$];
   int slot_q [CHAINS][$];
   bit slot_known [$];
@@ -249,6 +250,7 @@ module sct_tb;
 
   // Replays
   replay_t replays [CHAINS][$];
+  longint last_replay_base = 0;
   int truncated_length [CHAINS][$];
 
   // Updates
@@ -403,14 +405,14 @@ module sct_tb;
     value_q = clip_sample($rtoi(amplitude * $sin(signal_phase[chain])) + random_range(-60, 60));
   endfunction
 
-  // Close the packer's word at a start strobe
+  // Close the packer's word at a start strobe, padding it with zero samples
   function automatic void pad_word();
     while (slot_known.size() % WORD_SAMPLES != 0) begin
       for (int c = 0; c < CHAINS; c++) begin
         slot_i[c].push_back(0);
         slot_q[c].push_back(0);
       end
-      slot_known.push_back(1'b0);
+      slot_known.push_back(1'b1);
     end
   endfunction
 
@@ -1637,6 +1639,7 @@ module sct_tb;
     end
 
     symbols[candidate].replayed = 1'b1;
+    last_replay_base = base;
     replay = '0;
     replay.base = base;
     replay.ratio = loop_state.ratio_int;
@@ -1676,6 +1679,7 @@ module sct_tb;
         0: decide_symbol_body(agent_symbol, agent_tones, agent_mask, agent_tone_mode, agent_delta, agent_override);
         1: return_replay_body(agent_symbol, agent_tones);
         3: close_pair(agent_trigger_first, agent_trigger);
+        4: normalization_body(agent_tones);
         default: close_batch(agent_trigger, 1'b0);
       endcase
       agent_done++;
@@ -1699,6 +1703,11 @@ module sct_tb;
     agent_delta = delta_override;
     agent_override = use_override;
     run_agent(0);
+  endtask
+
+  task automatic normalization_case(int bits);
+    agent_tones = bits;
+    run_agent(4);
   endtask
 
   task automatic return_replay_decisions(int s, int tones);
@@ -1816,6 +1825,114 @@ module sct_tb;
         make_decisions(st, tones, delta, mask, 1'b0, tone_mode, enables);
       end
     end
+    seal_batch();
+    last_close = sealed[$];
+    send_batch(trigger);
+    close_batch(trigger, 1'b0);
+  endtask
+
+  // Sum the decisions of enabled streams
+  function automatic sums_t batch_total(decision_t batch [STREAMS][$], bit [1:0] enables);
+    sums_t sums;
+    clear_sums(sums);
+    for (int st = 0; st < STREAMS; st++) begin
+      if (!enables[st]) begin
+        continue;
+      end
+      foreach (batch[st][k]) begin
+        accumulate(sums, batch[st][k].tone, batch[st][k].y_i, batch[st][k].y_q, batch[st][k].code_i,
+                   batch[st][k].code_q);
+      end
+    end
+    return sums;
+  endfunction
+
+  // True when one or two bits more of shift would change the quotient
+  function automatic bit shift_decides(close_t result, int shift);
+    longint quotient;
+    quotient = shifted_quotient(result.numerator, result.denominator, shift);
+    if (magnitude(quotient) >= 64'sd65536) begin
+      return 1'b0;
+    end
+    return quotient != shifted_quotient(result.numerator, result.denominator, shift + 1)
+           && quotient != shifted_quotient(result.numerator, result.denominator, shift + 2);
+  endfunction
+
+  // Close a symbol whose denominator has a given bit length and whose quotient depends on the exact
+  // normalization shift
+  task automatic normalization_body(int bits);
+    decision_t batch [STREAMS][$];
+    decision_t decision;
+    close_t result;
+    bit [1:0] enables;
+    int spread;
+    int length;
+    bit found;
+    longint trigger;
+    enables = control_programmed[1:0];
+    batch_number++;
+    spread = 200;
+    found = 1'b0;
+    for (int attempt = 0; attempt < 400 && !found; attempt++) begin
+
+      // Draw a batch with tones within the spread
+      for (int st = 0; st < STREAMS; st++) begin
+        batch[st].delete();
+        for (int t = 0; t < 8; t++) begin
+          decision = '0;
+          decision.tone = random_range(-spread, spread);
+          decision.code_i = random_range(0, 63);
+          decision.code_q = random_range(0, 63);
+          decision.y_i = 256 * (2 * decision.code_i - 63) + random_range(-300, 300);
+          decision.y_q = 256 * (2 * decision.code_q - 63) + random_range(-300, 300);
+          decision.last = (t == 7);
+          decision.streams = 2'b11;
+          decision.batch = batch_number;
+          batch[st].push_back(decision);
+        end
+      end
+      result = close_symbol(batch_total(batch, enables), longint'(den_floor_programmed));
+      length = bit_length(result.denominator);
+      if (length > bits) begin
+        spread = (spread * 3) / 4 + 1;
+        continue;
+      end
+      if (length < bits) begin
+        spread = (spread * 4) / 3 + 1;
+        if (spread > 2040) begin
+          spread = 2040;
+        end
+        continue;
+      end
+
+      // Nudge equalized values, which move N but not D
+      for (int step = 0; step < 4000; step++) begin
+        int st;
+        int k;
+        if (!result.skip && shift_decides(result, bits - 32)) begin
+          found = 1'b1;
+          break;
+        end
+        st = random_range(0, STREAMS - 1);
+        k = random_range(0, 7);
+        batch[st][k].y_q += random_range(0, 1) ? 1 : -1;
+        result = close_symbol(batch_total(batch, enables), longint'(den_floor_programmed));
+      end
+    end
+    if (!found) begin
+      fail($sformatf("bench: no batch found with a %0d-bit denominator that decides the shift", bits));
+      return;
+    end
+
+    // Send it and follow the update
+    note($sformatf("decisions with a %0d-bit denominator: quotient %0d, %0d at one bit more of shift", bits,
+                   result.quotient, shifted_quotient(result.numerator, result.denominator, bits - 31)));
+    for (int st = 0; st < STREAMS; st++) begin
+      foreach (batch[st][k]) begin
+        staged[st].push_back(batch[st][k]);
+      end
+    end
+    batch_sums = batch_total(batch, enables);
     seal_batch();
     last_close = sealed[$];
     send_batch(trigger);
@@ -2124,6 +2241,13 @@ module sct_tb;
       s = symbols.size() - 1;
       wait_symbol_end(s, 20000);
       decide_symbol(s, 2 + 7 * k, (k % 3 == 2) ? 2'b01 : 2'b11, (k % 2 == 0) ? 2 : 0, 0.03 * real'(k % 4) - 0.04, 1'b1);
+      wait_replays_done(20000);
+    end
+
+    // Denominators whose quotient depends on the exact normalization shift
+    foreach (normalization_bits[k]) begin
+      wait_symbol_end(symbols.size() - 1, 20000);
+      normalization_case(normalization_bits[k]);
       wait_replays_done(20000);
     end
     wait_cycles(400);
@@ -2635,6 +2759,22 @@ module sct_tb;
       decide_symbol(symbols.size() - 1, 16, 2'b11, 0, 0.05, 1'b1);
       wait_symbol_end(symbols.size() + 2, 20000);
     end
+
+    // Odd length: the last advance of a symbol is its 65th
+    stop_adc();
+    drain_output(300);
+    short_symbols(65 * LANES, 32 * LANES);
+    start_packet(0);
+    wait_symbol_end(2, 20000);
+    decide_symbol(2, 16, 2'b11, 0, 0.35, 1'b1);
+    wait_replays_done(20000);
+    wait_symbol_end(symbols.size() + 1, 20000);
+    decide_symbol(symbols.size() - 1, 16, 2'b11, 0, -0.3, 1'b1);
+    wait_replays_done(20000);
+    wait_symbol_end(symbols.size() + 1, 20000);
+    if (expected_started < 2) begin
+      fail("odd-length symbols: fewer replays than the case needs");
+    end
     wait_cycles(300);
     check_counters();
   endtask
@@ -2733,6 +2873,27 @@ module sct_tb;
     start_packet(10);
     wait_symbol_end(0, 20000);
     decide_symbol(0, 24, 2'b11, 0, 0.4, 1'b1);
+    wait_replays_done(20000);
+    wait_symbol_end(1, 20000);
+    check_counters();
+
+    // Replay of the first symbol from the zero padding of the word closed at the start strobe.
+    // The integral path jumps from the low to the high clamp, so the replay base lies about eight
+    // samples before the packet, where the one-sample word before it was padded.
+    stop_adc();
+    drain_output(300);
+    core_reset_alone(CORE_RESET_CYCLES);
+    short_symbols(320, 40);
+    write_register(REG_RATIO_INIT, 32'h7800_0000);
+    write_register(REG_GAINS, 32'h0000_0000);
+    start_packet(WORD_SAMPLES + 1);
+    wait_symbol_end(0, 20000);
+    decide_symbol(0, 24, 2'b11, 2, -0.3, 1'b1);
+    if (expected_started != 1) begin
+      fail("padding case: the first symbol was not replayed");
+    end else if (first_tap(last_replay_base) > 3 - WORD_SAMPLES) begin
+      fail($sformatf("padding case: the replay starts at tap %0d, after the padding", first_tap(last_replay_base)));
+    end
     wait_replays_done(20000);
     wait_symbol_end(1, 20000);
     check_counters();

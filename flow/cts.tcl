@@ -37,7 +37,8 @@ proc scan_enable_tree {pins prefix} {
       set buffer [odb::dbInst_create $block $master $name]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
-      set net [odb::dbNet_create $block $name]
+      # Name the net apart from its buffer, because a Verilog netlist gives both one namespace.
+      set net [odb::dbNet_create $block "${name}_y"]
       [$buffer findITerm Y] connect $net
       foreach pin $group {
         [lindex $pin 0] connect $net

@@ -193,6 +193,9 @@ proc stitch_scan_chains {} {
   lappend chains [scan_snake $config]
 
   # Stitch each chain from scan_in to scan_out
+  # Record each chain's order, nearest scan_in first, for the shift simulation of the final netlist.
+  set record [open [file join $::results scan_chains.txt] w]
+  puts $record "# Scan chain order written by the stitching stage: chain, position from scan_in, flip-flop"
   for {set chain 0} {$chain < 16} {incr chain} {
     set order [lindex $chains $chain]
     if {[llength $order] == 0} {
@@ -216,8 +219,11 @@ proc stitch_scan_chains {} {
       set net [odb::dbNet_create $block "scan_in\[$chain\]"]
       $input connect $net
     }
+    set position 0
     foreach entry $order {
       set inst [lindex $entry 0]
+      puts $record "$chain $position [lindex $entry 1]"
+      incr position
       [$inst findITerm SI] connect $net
       set output [$inst findITerm QN]
       set net [$output getNet]
@@ -251,4 +257,5 @@ proc stitch_scan_chains {} {
     }
     puts "scan: chain $chain has [llength $order] flip-flops"
   }
+  close $record
 }

@@ -14,6 +14,7 @@ export THREADS ?= 8
 export QT_QPA_PLATFORM = offscreen
 
 SHELL := /bin/bash
+.DELETE_ON_ERROR:
 FLOW_DIR := flow
 SETUP := $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/flow.mk
 
@@ -53,15 +54,43 @@ picture: $(RESULTS)/placed.png
 check_floorplan: $(RESULTS)/placed.odb
 	python3 scripts/check_floorplan.py --floorplan $(RESULTS)/pdn.def --placed $(RESULTS)/placed.def --flow $(FLOW_DIR)
 
-.PHONY: cts route
+.PHONY: cts route eco gds
 
 cts: $(RESULTS)/cts.odb
-route: $(RESULTS)/final.odb
+route: $(RESULTS)/routed.odb
+eco: $(RESULTS)/final.odb
+gds: $(RESULTS)/final.gds
 
 # Clock tree, timing repair at both corners
 $(RESULTS)/cts.odb: $(FLOW_DIR)/cts.tcl $(RESULTS)/placed.odb $(SETUP) $(SDC)
 	INPUT_DB=$(RESULTS)/placed.odb $(PNR) $(FLOW_DIR)/cts.tcl 2>&1 | tee $(RESULTS)/cts.log; test $${PIPESTATUS[0]} -eq 0
 
-# Global and detailed routing, antennas and fill
-$(RESULTS)/final.odb: $(FLOW_DIR)/route.tcl $(RESULTS)/cts.odb $(SETUP) $(SDC)
+# Global and detailed routing, antenna check
+$(RESULTS)/routed.odb: $(FLOW_DIR)/route.tcl $(RESULTS)/cts.odb $(SETUP) $(SDC)
 	INPUT_DB=$(RESULTS)/cts.odb $(PNR) $(FLOW_DIR)/route.tcl 2>&1 | tee $(RESULTS)/route.log; test $${PIPESTATUS[0]} -eq 0
+
+# Timing ECO on the extracted routes, fill, final database, DEF and netlist
+$(RESULTS)/final.odb: $(FLOW_DIR)/eco.tcl $(RESULTS)/routed.odb $(SETUP) $(SDC)
+	INPUT_DB=$(RESULTS)/routed.odb $(PNR) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(RESULTS)/eco.log; test $${PIPESTATUS[0]} -eq 0
+
+# GDS merge with the cells' layouts
+# The memories ship no layout and stay black boxes with their LEF pins.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+GDS_LIBRARIES := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(RESULTS)/final.gds: scripts/def2gds.py $(RESULTS)/final.odb
+	$(KLAYOUT_PYTHON) scripts/def2gds.py --def $(RESULTS)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_LIBRARIES)) --black-box fakeram7_256x256 \
+	  --top sct --out $@.part 2>&1 | tee $(RESULTS)/gds.log; test $${PIPESTATUS[0]} -eq 0
+	mv $@.part $@
+
+# Picture of the final layout
+$(RESULTS)/final.png: $(FLOW_DIR)/picture.tcl $(RESULTS)/final.odb
+	DEF=$(RESULTS)/final.def IMAGE=$(abspath $@) $(OPENROAD_GUI) $(FLOW_DIR)/picture.tcl 2>&1 | tee $(RESULTS)/final_picture.log; test $${PIPESTATUS[0]} -eq 0 && test -s $@
+
+final-picture: $(RESULTS)/final.png
+.PHONY: final-picture

@@ -22,7 +22,9 @@ foreach corner {slow fast} {
 
 # Repair setup, then hold, on the global routes
 global_route -start_incremental
-repair_timing -setup -setup_margin 0
+# Keep 15 ps in hand, because the credit outputs lost about that much from the global
+# routes to the extracted wires.
+repair_timing -setup -setup_margin 15
 unset_dont_use {HB*xp67_ASAP7*}
 repair_timing -hold -hold_margin 5
 set_dont_use {HB*xp67_ASAP7*}
@@ -64,9 +66,9 @@ if {[file exists $violations]} {
   }
 }
 puts "route: $count violations after detailed routing"
-write_db [file join $results routed.odb]
 if {$count > 0} {
-  error "route: detailed routing left $count violations, see $violations"
+  write_db [file join $results route_violations.odb]
+  error "route: detailed routing left $count violations, see $violations and route_violations.odb"
 }
 
 # Check antennas
@@ -76,34 +78,5 @@ if {$antennas > 0} {
   error "route: $antennas nets break the antenna rules"
 }
 
-# Fill the rows
-# Rows take the filler of the threshold voltage of their neighbours, so all three flavours are given.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
-                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-global_connect
-check_placement -verbose
-
-# Save the final design
-write_db [file join $results final.odb]
-write_def [file join $results final.def]
-write_verilog [file join $results final.v]
-
-# Report timing on extracted wires
-# Extraction comes after the databases are written, because it drops the router's patches.
-extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
-report_clock_latency >> $report
-report_clock_skew >> $report
-report_clock_skew -hold >> $report
-report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
-  -fields {slew capacitance fanout} -format full_clock_expanded >> $report
-report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 \
-  -fields {slew capacitance fanout} -format full_clock_expanded >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_design_area >> $report
-foreach corner {slow fast} {
-  set scene [sta::find_corner $corner]
-  puts "route: extracted at $corner, setup [format %.1f [expr {[sta::worst_slack_scene $scene max] * 1e12}]] ps\
-    (total [format %.1f [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}]] ps),\
-    hold [format %.1f [expr {[sta::worst_slack_scene $scene min] * 1e12}]] ps\
-    (total [format %.1f [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]] ps)"
-}
+# Save the routed design for the ECO stage
+write_db [file join $results routed.odb]

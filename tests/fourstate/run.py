@@ -4,13 +4,18 @@
 import argparse
 import json
 import os
+import re
 import shlex
 import subprocess
 import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "scripts"))
+import scan_shift  # noqa: E402
+
 BENCH = ROOT / "tests" / "fourstate" / "sct_fourstate_tb.sv"
+PACKAGE = ROOT / "rtl" / "sct_pkg.sv"
 ERRORS_SHOWN = 20
 CELL_LIBRARY = "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 
@@ -41,10 +46,51 @@ def source_files():
     return [str(path) for path in files]
 
 
+# Keep one reset copy from ever asserting, in a copy of the netlist
+# Its flop gets a low D and an inactive set, so the unit that it serves is never reset.
+def write_unreset_netlist(netlist_path, name, path):
+    text = netlist_path.read_text()
+    found = re.search(r"\n\s*DFF\w+\s+\\" + re.escape(name) + r"(\$\S*)?\s+\(([^;]*);", text)
+    if not found:
+        fail(f"no reset flop named {name} in {netlist_path}")
+    statement = found.group(0)
+    changed = re.sub(r"\.D\([^()]*\)", ".D(1'b0)", statement)
+    changed = re.sub(r"\.SETN\([^()]*\)", ".SETN(1'b1)", changed)
+    if changed.count("1'b") != 2:
+        fail(f"{name} has no D and SETN pins to change")
+    path.write_text(text[:found.start()] + changed + text[found.end():])
+    print(f"fourstate: {name} never asserts its reset in {path}", flush=True)
+
+
+def netlist_files(netlist_path, work):
+    flow_home = os.environ.get("FLOW_HOME")
+    if not flow_home:
+        fail("FLOW_HOME is not set, so the kit's cell models cannot be found")
+    if not netlist_path.is_file():
+        fail(f"netlist {netlist_path} is missing")
+
+    # Take the kit's cell models, with wrappers for every threshold flavor
+    try:
+        model_paths, models = scan_shift.read_cell_models(flow_home)
+        wrappers = work / "cell_flavors.v"
+        used = set(re.findall(r"^\s*([A-Za-z]\w*_ASAP7_75t_\w+)\s", netlist_path.read_text(), re.M))
+        scan_shift.write_wrappers(wrappers, used, models)
+    except scan_shift.CheckFailed as error:
+        fail(str(error))
+
+    files = [PACKAGE] + model_paths + [wrappers, scan_shift.MACRO_MODEL, netlist_path, BENCH]
+    missing = [str(path) for path in files if not path.is_file()]
+    if missing:
+        fail("missing source " + ", ".join(missing))
+    return [str(path) for path in files]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Run the four-state check after reset.")
     parser.add_argument("--simulator", required=True, help="simulator command, sources are appended")
     parser.add_argument("--work", default="build/fourstate", help="folder for the log")
+    parser.add_argument("--netlist", help="run on this netlist with the kit's cell models instead of the RTL")
+    parser.add_argument("--unreset", help="self-test: keep this reset copy flop of the netlist from asserting and expect a failure")
     arguments = parser.parse_args()
 
     work = (ROOT / arguments.work).resolve()
@@ -52,7 +98,20 @@ def main():
     log_path = work / "fourstate.log"
 
     # Collect sources
-    files = source_files()
+    if arguments.netlist:
+        netlist_path = (ROOT / arguments.netlist).resolve()
+        if arguments.unreset:
+            if not netlist_path.is_file():
+                fail(f"netlist {netlist_path} is missing")
+            unreset_path = work / "unreset.v"
+            write_unreset_netlist(netlist_path, arguments.unreset, unreset_path)
+            netlist_path = unreset_path
+        print(f"fourstate: netlist {netlist_path}", flush=True)
+        files = netlist_files(netlist_path, work)
+    elif arguments.unreset:
+        fail("--unreset needs --netlist")
+    else:
+        files = source_files()
     print(f"fourstate: {len(files)} source files", flush=True)
 
     # Run the simulator and keep its log
@@ -77,7 +136,14 @@ def main():
         fail(f"simulator did not start: {error}")
 
     # Judge the run by its exit and its own verdict
+    # The self-test passes only on a complete run that found unknown outputs.
     lines = log_path.read_text().splitlines()
+    verdict = [line for line in lines if line.startswith("FOURSTATE ")]
+    if arguments.unreset:
+        if verdict and verdict[-1].startswith("FOURSTATE FAIL"):
+            print(f"fourstate: self-test PASS: unknown outputs found with {arguments.unreset} never asserted", flush=True)
+            return
+        fail(f"self-test: no unknown output found with {arguments.unreset} never asserted (exit {status}), see {log_path}")
     if status != 0:
         fail(f"simulator exited with {status}, see {log_path}")
     if "FOURSTATE PASS" not in lines:

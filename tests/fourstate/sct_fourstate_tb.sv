@@ -8,8 +8,8 @@ module sct_fourstate_tb;
 
   localparam real CORE_HALF_NS = 0.357;
   localparam real CFG_HALF_NS = 2.5;
-  localparam int CORE_RESET_CYCLES = 32;
-  localparam int CFG_RESET_CYCLES = 8;
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int CFG_RESET_CYCLES = 4;
   localparam int WATCH_CYCLES = 6000;
   localparam int BEAT_TIMEOUT_CYCLES = 4000;
 
@@ -73,6 +73,8 @@ module sct_fourstate_tb;
   logic [15:0] scan_out;
 
   logic released = 1'b0;
+  logic core_watch = 1'b0;
+  logic cfg_watch = 1'b0;
   logic [1:0] first_beat_seen = '0;
   int unsigned errors = 0;
   int unsigned cycle = 0;
@@ -91,17 +93,18 @@ module sct_fourstate_tb;
   end
 
   // Check core-domain controls on the falling edge
+  // scan_out is left out. In function mode it shows the last flop of each chain, which can be a
+  // datapath register without reset.
   always @(negedge core_clk) begin
-    if (released) begin
+    if (core_watch) begin
       if ($isunknown({fft0_valid, fft0_first, fft0_replay, fft1_valid, fft1_first, fft1_replay})) begin
         report("FFT port control", cycle);
       end
       if ($isunknown({dm0_credit, dm1_credit})) begin
         report("decision credit", cycle);
       end
-      if ($isunknown(scan_out)) begin
-        report("scan_out", cycle);
-      end
+    end
+    if (released) begin
       if (fft0_valid === 1'b1 && !first_beat_seen[0]) begin
         first_beat_seen[0] <= 1'b1;
         $display("fourstate: first beat on chain 0 at cycle %0d", cycle);
@@ -121,7 +124,7 @@ module sct_fourstate_tb;
 
   // Check the register port on its own clock
   always @(negedge cfg_clk) begin
-    if (released && $isunknown(cfg_ack)) begin
+    if (cfg_watch && $isunknown(cfg_ack)) begin
       report("cfg_ack", cycle);
     end
   end
@@ -166,15 +169,22 @@ module sct_fourstate_tb;
   initial begin
     $display("fourstate: resets asserted");
 
-    // Hold each reset past its minimum
+    // Hold each reset for its minimum length and watch its domain from the next edge
+    // Release on a falling edge, so that no rising edge meets the release.
     fork
       begin
         repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+        @(negedge core_clk);
         core_rst_n = 1'b1;
+        @(posedge core_clk);
+        core_watch = 1'b1;
       end
       begin
         repeat (CFG_RESET_CYCLES) @(posedge cfg_clk);
+        @(negedge cfg_clk);
         cfg_rst_n = 1'b1;
+        @(posedge cfg_clk);
+        cfg_watch = 1'b1;
       end
     join
     @(posedge core_clk);

@@ -1,0 +1,53 @@
+# Own layout measurements and checks
+
+TOOLS_MK ?= tools/tools.mk
+include $(TOOLS_MK)
+
+SHELL := /bin/bash
+
+RESULTS ?= build/sct
+MEASURE_DIR = $(RESULTS)/measure
+MEASURE_MODES := func shift
+MEASURE_FIGURES = $(foreach mode,$(MEASURE_MODES),$(MEASURE_DIR)/$(mode).tsv)
+OWN_CHECKS := python3 scripts/own_checks.py
+OWN_CHECKS_TESTS := tests/own_checks
+
+.PHONY: measure own-checks own-checks-selftest
+
+measure: $(MEASURE_FIGURES)
+
+# Clock tree, slew and area figures of one mode at both corners
+$(MEASURE_DIR)/%.tsv: flow/measure.tcl flow/setup.tcl $(RESULTS)/final.odb constraints/sct_%.sdc
+	@mkdir -p $(MEASURE_DIR)
+	INPUT_DB=$(RESULTS)/final.odb MODE=$* SDC=constraints/sct_$*.sdc $(PNR) flow/measure.tcl 2>&1 \
+	  | tee $(MEASURE_DIR)/$*.log; test $${PIPESTATUS[0]} -eq 0 && test -s $@
+
+# Judge the figures against the bars
+own-checks: $(MEASURE_FIGURES)
+	$(OWN_CHECKS) $(MEASURE_DIR) $(foreach mode,$(MEASURE_MODES),--mode $(mode)=constraints/sct_$(mode).sdc) \
+	  --pending signoff/pending
+
+# Show that the checks pass on good figures, fail on an SLVT share of 40% and on absent figures, and
+# leave the SLVT share open where the pending list names it
+# The folder absent does not exist, and every check must fail on it.
+OWN_CHECKS_TEST_MODES := --mode func=$(OWN_CHECKS_TESTS)/clock_path.sdc --mode shift=$(OWN_CHECKS_TESTS)/clock_path.sdc
+
+define own_checks_expect
+	@echo "own-checks-selftest: $(1) with $(2) must exit $(3) with $(4) $(5)"
+	@status=0; output=$$($(OWN_CHECKS) $(OWN_CHECKS_TESTS)/$(1) $(OWN_CHECKS_TEST_MODES) \
+	  --pending $(OWN_CHECKS_TESTS)/$(2) 2>&1) || status=$$?; \
+	  echo "$$output"; \
+	  found=$$(grep -E "^own: [a-z_]+ $(4)" <<< "$$output" | cut -d" " -f2 | tr "\n" " " || true); \
+	  if [ $$status -ne $(3) ] || [ "$$found" != "$(5) " ]; then \
+	    echo "own-checks-selftest: $(1) with $(2) gave exit $$status with $(4) $$found"; \
+	    exit 1; \
+	  fi
+endef
+
+own-checks-selftest:
+	@echo "own-checks-selftest: good figures must pass"
+	$(OWN_CHECKS) $(OWN_CHECKS_TESTS)/good $(OWN_CHECKS_TEST_MODES) --pending $(OWN_CHECKS_TESTS)/pending
+	$(call own_checks_expect,slvt,pending,1,FAIL,slvt_share)
+	$(call own_checks_expect,slvt,pending_slvt,0,OPEN,slvt_share)
+	$(call own_checks_expect,absent,pending,1,FAIL,figures utilization slvt_share clock_skew clock_insertion clock_slew)
+	@echo "own-checks-selftest: PASS"

@@ -62,6 +62,37 @@ on M8 or M9, which carry the top's power. Connect the top's M8 straps to the M7
 pins where they cross. The IR analysis of the block assumes feed points at
 those crossings.
 
+Run ``make views`` to collect the hand-off views in ``build/sct/views``. The
+file ``manifest.txt`` there lists every view with its source and SHA-256
+checksum, and ``make check_views`` reads the views back against the RTL ports
+and the final DEF.
+
+=================== ========================== ==================================================
+View                File                       Contents
+=================== ========================== ==================================================
+Layout              ``sct.gds``                final layout merged with the cells' layouts, the
+                                               SRAMs as black boxes
+Abstract            ``sct.lef``                375.84 x 250.56 um, M1 to M7 obstructed, signal
+                                               pins on M4 (west, east) and M5 (north, south),
+                                               VDD and VSS on M7 straps
+Timing, slow        ``sct_slow.lib``           SS, 0.63 V, 100 C, function mode
+Timing, fast        ``sct_fast.lib``           FF, 0.77 V, 0 C, function mode
+Netlist             ``sct.v``                  final netlist with fill and tap cells
+Parasitics          ``sct.spef``               one extraction of the final routes with the PDK's
+                                               rules
+Constraints         ``sct_func.sdc``,          function and scan shift modes
+                    ``sct_shift.sdc``
+=================== ========================== ==================================================
+
+Each timing view is written in a session of its own, without driving cells on
+the inputs, so you must set your own drivers at the top. The clock arcs include
+the block's clock tree, so time the block with propagated clocks. With ideal
+clocks the timer removes that insertion delay from every arc. The views leave
+out the exceptions between the two clocks, which you must repeat at the top
+from ``sct_func.sdc``. Both SDC files source the port budget procedures of the
+sign-off command (``/opt/signoff/sdc.tcl``), which your timing session must be
+able to read.
+
 Pins stand by interface: ADC streams on the west edge, FFT outputs on the
 east, demapper decisions and credits on the north, and the register port,
 clocks, resets and scan on the south.

@@ -1,0 +1,51 @@
+# Timing views and abstract
+
+set platform [file join $::env(FLOW_HOME) platforms asap7]
+set results $::env(RESULTS)
+set corner $::env(CORNER)
+set views [file join $results views]
+set_thread_count $::env(THREADS)
+file mkdir $views
+
+# Read the Liberty of one corner
+# Each corner takes a session of its own, because a fast view written with both corners loaded keeps the slow minimum period.
+if {![dict exists {slow SS fast FF} $corner]} {
+  error "views: CORNER must be slow or fast, not $corner"
+}
+set tag [dict get {slow SS fast FF} $corner]
+define_corners $corner
+foreach flavor {RVT LVT SLVT} {
+  foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                 SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+    read_liberty -corner $corner [file join $platform lib NLDM asap7sc7p5t_[format $group $flavor $tag]]
+  }
+}
+read_liberty -corner $corner [file join $platform lib NLDM fakeram7_256x256.lib]
+
+# Read the final layout and its extracted wires
+read_db [file join $results final.odb]
+read_spef -corner $corner [file join $results final.spef]
+
+# Constrain function mode on the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# Check that the port budgets follow the tree
+foreach budget [list $core_outside $cfg_outside] {
+  if {[llength $budget] != 4} {
+    error "views: the port budgets of [lindex $budget 1] have no reference pin"
+  }
+  puts "views: ports of [lindex $budget 1] count from [get_full_name [lindex $budget 3]]"
+}
+
+# Write the timing view
+set liberty [file join $views sct_$corner.lib]
+write_timing_model -corner $corner -library_name sct_$corner -cell_name sct $liberty
+puts "views: wrote $liberty"
+
+# Write the abstract
+if {[info exists ::env(ABSTRACT)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT)
+  puts "views: wrote $::env(ABSTRACT)"
+}

@@ -49,5 +49,5 @@ own-checks-selftest:
 	$(OWN_CHECKS) $(OWN_CHECKS_TESTS)/good $(OWN_CHECKS_TEST_MODES) --pending $(OWN_CHECKS_TESTS)/pending
 	$(call own_checks_expect,slvt,pending,1,FAIL,slvt_share)
 	$(call own_checks_expect,slvt,pending_slvt,0,OPEN,slvt_share)
-	$(call own_checks_expect,absent,pending,1,FAIL,figures utilization slvt_share clock_skew clock_insertion clock_slew)
+	$(call own_checks_expect,absent,pending,1,FAIL,figures utilization slvt_share clock_skew macro_clock_offset clock_insertion clock_slew)
 	@echo "own-checks-selftest: PASS"

@@ -13,6 +13,7 @@ SLVT_SHARE_PCT = 35.0
 UTILIZATION_PCT = 80.0
 UTILIZATION_TARGET_PCT = 63.0
 CLOCK_SKEW_PS = 60.0
+MACRO_CLOCK_LEAD_PS = 100.0
 CLOCK_INSERTION_PS = {"slow": 400.0, "fast": 300.0}
 CORNERS = ("slow", "fast")
 
@@ -222,16 +223,39 @@ def check_clocks(report, modes, sdcs):
               f" report_clock_skew setup {figures['report_setup_skew_ps']:.1f}"
               f" hold {figures['report_hold_skew_ps']:.1f} ps")
 
-    # Skew
-    skew_bar = f"at most {CLOCK_SKEW_PS:g} ps at every corner and mode"
-    if incomplete or not cases:
+    # Skew between the register clock pins
+    skew_bar = f"at most {CLOCK_SKEW_PS:g} ps between registers at every corner and mode"
+    if incomplete or not cases or any("register_latency_min_ps" not in case[3] for case in cases):
         report.broken("clock_skew", "figures missing or sinks without a clock arrival", skew_bar)
     else:
-        worst = max(cases, key=lambda case: case[3]["skew_ps"])
-        over = [case for case in cases if case[3]["skew_ps"] > CLOCK_SKEW_PS]
+        def register_skew(case):
+            return case[3]["register_latency_max_ps"] - case[3]["register_latency_min_ps"]
+        worst = max(cases, key=register_skew)
+        over = [case for case in cases if register_skew(case) > CLOCK_SKEW_PS]
         report.result("clock_skew", not over,
-                      f"{worst[3]['skew_ps']:.1f} ps latest minus earliest sink ({worst[2]} in {worst[0]} at {worst[1]}),"
-                      f" {len(over)} of {len(cases)} over", skew_bar)
+                      f"{register_skew(worst):.1f} ps latest minus earliest register ({worst[2]} in {worst[0]}"
+                      f" at {worst[1]}), {worst[3]['skew_ps']:.1f} ps with the macros, {len(over)} of {len(cases)} over",
+                      skew_bar)
+
+    # Macro clock pins against the registers
+    # The macros may be clocked early, which gives their read paths time, but never after the
+    # latest register.
+    lead_bar = (f"macro clock pins at most {MACRO_CLOCK_LEAD_PS:g} ps before the earliest register"
+                " and never after the latest")
+    macro_cases = [case for case in cases if "macro_latency_min_ps" in case[3]]
+    if incomplete or not macro_cases:
+        report.broken("macro_clock_offset", "figures missing or no clock reaches a macro", lead_bar)
+    else:
+        def lead(case):
+            return case[3]["register_latency_min_ps"] - case[3]["macro_latency_min_ps"]
+        def lag(case):
+            return case[3]["macro_latency_max_ps"] - case[3]["register_latency_max_ps"]
+        worst = max(macro_cases, key=lead)
+        over = [case for case in macro_cases if lead(case) > MACRO_CLOCK_LEAD_PS or lag(case) > 0]
+        report.result("macro_clock_offset", not over,
+                      f"earliest macro {lead(worst):.1f} ps before the earliest register ({worst[2]} in {worst[0]}"
+                      f" at {worst[1]}), latest macro {-max(lag(case) for case in macro_cases):.1f} ps before"
+                      f" the latest register, {len(over)} of {len(macro_cases)} over", lead_bar)
 
     # Insertion delay
     insertion_bar = ", ".join(f"at most {value:g} ps at {corner}" for corner, value in CLOCK_INSERTION_PS.items())
@@ -345,7 +369,7 @@ def main():
     if all(Path(sdc).is_file() for sdc in sdcs.values()):
         check_clocks(report, modes, sdcs)
     else:
-        for key in ("clock_skew", "clock_insertion", "clock_slew"):
+        for key in ("clock_skew", "macro_clock_offset", "clock_insertion", "clock_slew"):
             report.broken(key, "constraints missing", "every mode's constraints")
 
     if report.failed or not readable:

@@ -22,6 +22,10 @@ proc eco_extract {name} {
   return $spef
 }
 
+proc eco_electrical {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
 proc eco_slack {} {
   set slow [sta::find_corner slow]
   set fast [sta::find_corner fast]
@@ -40,6 +44,7 @@ proc eco_print {label} {
       [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
       [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
   }
+  puts "eco: $label, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 }
 
 # Record each instance's master and place
@@ -79,14 +84,19 @@ eco_print "routed, extracted"
 # nets again. Untouched cells stay locked, so their wires keep their place.
 for {set round 1} {$round <= $rounds} {incr round} {
   lassign [eco_slack] setup hold slow_hold fast_setup
-  if {$setup >= 0 && $hold >= 0 && $slow_hold >= 0 && $fast_setup >= 0} {
-    puts "eco: round $round not needed, every slack is met"
+  if {$setup >= 0 && $hold >= 0 && $slow_hold >= 0 && $fast_setup >= 0 && [eco_electrical] == 0} {
+    puts "eco: round $round not needed, every slack and limit is met"
     break
   }
   set before [eco_snapshot]
 
-  # Repair setup, then hold
+  # Repair slew and capacitance, then setup, then hold
+  # The hold delay cells stay free for slew repair, which can then size up a weak one on a long
+  # wire to a macro pin without taking its delay away.
   global_route -start_incremental
+  unset_dont_use {HB*xp67_ASAP7*}
+  repair_design
+  set_dont_use {HB*xp67_ASAP7*}
   repair_timing -setup -setup_margin 3
   unset_dont_use {HB*xp67_ASAP7*}
   repair_timing -hold -hold_margin 3

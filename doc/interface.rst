@@ -145,8 +145,10 @@ decision that finds its FIFO full is dropped and counted in ``EVENT_COUNT``.
 Decisions of one symbol arrive in any tone order. ``dmN_streams`` must be the
 same on every decision of a symbol and on both streams. The block closes a
 symbol when each stream named in ``dmN_streams`` has delivered its last
-decision. A stream that is not named sends no decisions for that symbol. The
-decisions of a replayed symbol (``dmN_replay`` high) are taken and credited,
+decision. A stream that is not named sends no decisions for that symbol.
+Each port's own bit (bit 0 of ``dm0_streams``, bit 1 of ``dm1_streams``) is
+not read, because that stream has finished once it delivers its last
+decision. The decisions of a replayed symbol (``dmN_replay`` high) are taken and credited,
 but they never enter the estimator and never close a symbol.
 
 Register port (south edge, ``cfg_clk``)

@@ -1,4 +1,4 @@
-include = "signoff/sct.limits.toml"
+include = ["signoff/sct.limits.toml", "signoff/sct.power.toml"]
 design = "design.json"
 
 # Allow twice the time-outs, because the block synthesizes to over 90,000 cells
@@ -28,6 +28,12 @@ model = ["tb/fakeram7_256x256.sv"]
 top = "sct_reset_tb"
 files = ["tb/fakeram7_256x256.sv", "tb/sct_reset_tb.sv"]
 plusargs = ["+test=registers", "+test=credits", "+test=traffic", "+test=stall", "+test=sweep_core", "+test=sweep_cfg"]
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["dm0_streams[0]", "dm1_streams[1]"]
+reason = "a stream that delivers a symbol's last decision has finished by then, so its own bit of the stream mask cannot hold the symbol open"
 
 # Scan
 [[inserted]]
@@ -80,3 +86,8 @@ scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "in shift mode too, each reset port reaches only its own synchronizer"
+
+# Power on the sustained workload run
+[power]
+workload = "+test=workload"
+mode = "func"

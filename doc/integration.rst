@@ -60,7 +60,9 @@ views at the slow and fast corners, parasitics and constraints. Signals use M1
 to M7. The block's supply pins are on M7 straps, and nothing of the block lies
 on M8 or M9, which carry the top's power. Connect the top's M8 straps to the M7
 pins where they cross. The IR analysis of the block assumes feed points at
-those crossings.
+those crossings, with an M8 strap of each net every 21.6 um: VDD at 10.8 um
+and VSS at 21.6 um above the die's south edge, then every 21.6 um. Keep the
+top's straps at least that dense over the block.
 
 Run ``make views`` to collect the hand-off views in ``build/sct/views``. The
 file ``manifest.txt`` there lists every view with its source and SHA-256

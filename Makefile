@@ -15,8 +15,10 @@ endif
 
 include $(sort $(wildcard tools/*.mk))
 include flow/flow.mk
+include flow/measure.mk
+include flow/views.mk
 
-.PHONY: all ci model lint bench lock synth early-synth early signoff
+.PHONY: all ci model lint bench lock synth early-synth early signoff check_power_sources routed_signoff
 
 all: model lint bench synth place check_floorplan
 
@@ -53,5 +55,25 @@ early-synth: $(SYNTH_NETLIST)
 early: $(RESULTS)/placed.odb
 	signoff run signoff/sct.toml --early $(RESULTS)/placed.def
 
-signoff:
-	signoff run signoff/sct.toml
+# Feed points of the supply pins, regenerated from the final DEF and held to the committed list
+check_power_sources: $(RESULTS)/final.odb
+	python3 scripts/power_sources.py --def $(RESULTS)/final.def --out $(RESULTS)/sct.power.toml
+	diff -u signoff/sct.power.toml $(RESULTS)/sct.power.toml
+
+# Router checks and slack on the final layout
+routed_signoff: $(RESULTS)/final.odb
+	signoff run signoff/sct.toml --only routing,slack --out build/signoff/routed
+
+# Whole sign-off on a layout rebuilt to GDS, then the project's own checks
+# Every own check runs even where sign-off or another check fails, and any failure fails the target.
+OWN_CHECKS_ALL := own-checks own-checks-selftest scan-shift scan-shift-selftest fourstate fourstate-final \
+	equiv-final
+
+signoff: $(RESULTS)/final.gds $(RESULTS)/final.png check_power_sources
+	@status=0; \
+	signoff run signoff/sct.toml || status=1; \
+	for target in $(OWN_CHECKS_ALL); do \
+	  echo "signoff: own check $$target"; \
+	  $(MAKE) --no-print-directory $$target || { echo "signoff: own check $$target FAILED"; status=1; }; \
+	done; \
+	exit $$status

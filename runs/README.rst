@@ -13,10 +13,13 @@ Run     Stage reached  WNS (ps) TNS (ns) Hold    Overflow DRC     Area (um2)
 synth-1 synthesis      -220     -420     not run not run  not run 62,547
 place-1 placement      -7.2     -0.010   not run not run  not run 59,714
 route-1 routed         -9.9     -0.019   +5.0    0        0       not run
+route-2 GDS            +24.6    0        +4.9    0        0       59,902
+route-3 GDS            see signoff-2
 ======= ============== ======== ======== ======= ======== ======= ==========
 
 synth-1 is at LANES = 2 and every later run at LANES = 1. The area is the
-cell area plus the macros.
+cell area plus the macros. From route-2 on, timing and DRC are the sign-off
+command's figures: worst setup at SS and worst hold (FF) in function mode.
 
 Records
 -------
@@ -29,3 +32,12 @@ Records
   after extraction
 * ``mutants-1.rst``: first mutant draw, 27 of 30 and 19 of 20 caught, four
   survivors
+* ``route-2.rst``: ECO stage on the extracted routes, GDS, own measurements
+* ``route-3.rst``: slew repair in the ECO stage, the own checks on the final
+  layout, and its picture
+* ``signoff-1.rst``: first whole sign-off run, on route-2
+* ``signoff-2.rst``: whole sign-off run on route-3
+* ``scan-shift-1.rst``: scan shift through every chain and the four-state
+  check of the final netlist, each also seen to fail on a broken copy
+* ``equiv-final-1.rst``: the routed netlist proved equal to the RTL, and the
+  proof failing on a changed gate

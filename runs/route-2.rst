@@ -43,6 +43,3 @@ The worst clock slew is at the macros' clock buffers, which drive the 84 um
 wire along each pin channel. An attempt to clock the macros at their
 registers' arrival, with a stronger buffer, lost 75 ps of setup at the
 repaired global routes and was stopped there, so the macros keep their lead.
-
-.. image:: route-2.png
-   :width: 600

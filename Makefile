@@ -60,14 +60,15 @@ check_power_sources: $(RESULTS)/final.odb
 	python3 scripts/power_sources.py --def $(RESULTS)/final.def --out $(RESULTS)/sct.power.toml
 	diff -u signoff/sct.power.toml $(RESULTS)/sct.power.toml
 
-# Router checks and slack on the final layout
+# Slack and electrical limits on the final layout
+# The routing and ECO stages already stop on any router violation.
 routed_signoff: $(RESULTS)/final.odb
-	signoff run signoff/sct.toml --only routing,slack --out build/signoff/routed
+	signoff run signoff/sct.toml --only slack,electrical --out build/signoff/routed
 
 # Whole sign-off on a layout rebuilt to GDS, then the project's own checks
 # Every own check runs even where sign-off or another check fails, and any failure fails the target.
 OWN_CHECKS_ALL := own-checks own-checks-selftest scan-shift scan-shift-selftest fourstate fourstate-final \
-	equiv-final
+	fourstate-final-selftest equiv-final
 
 signoff: $(RESULTS)/final.gds $(RESULTS)/final.png check_power_sources
 	@status=0; \

@@ -70,9 +70,11 @@ routed_signoff: $(RESULTS)/final.odb
 OWN_CHECKS_ALL := own-checks own-checks-selftest scan-shift scan-shift-selftest fourstate fourstate-final \
 	fourstate-final-selftest equiv-final
 
+SIGNOFF_FLAGS ?=
+
 signoff: $(RESULTS)/final.gds $(RESULTS)/final.png check_power_sources
 	@status=0; \
-	signoff run signoff/sct.toml || status=1; \
+	signoff run signoff/sct.toml $(SIGNOFF_FLAGS) || status=1; \
 	for target in $(OWN_CHECKS_ALL); do \
 	  echo "signoff: own check $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: own check $$target FAILED"; status=1; }; \

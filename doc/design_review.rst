@@ -58,8 +58,8 @@ R15   Number formats were open                     minor    Q2.30 ratio, 33-bit 
                                                             index, 48-bit sums                       every bench run
 R16   Each symbol at the 3.2 us guard interval     minor    The gap is stated in the specification   no test: the gap follows from the
       has a short gap with no whole candidate                                                        buffer size
-R17   The north budgets are about 210 ps inside    minor    Port registers stand under their pins    ``signoff`` timing (port budgets)
-      the block, not 230 and 250
+R17   The north budgets are about 210 ps inside    minor    Port registers stand under their pins    ``signoff`` slack and clocks with the
+      the block, not 230 and 250                                                                     port budgets, run ``signoff-1``
 ===== ============================================ ======== ======================================== =====================================
 
 Second review

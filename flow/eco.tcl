@@ -92,10 +92,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   # Repair slew and capacitance, then setup, then hold
   # The hold delay cells stay free for slew repair, which can then size up a weak one on a long
-  # wire to a macro pin without taking its delay away.
+  # wire to a macro pin without taking its delay away. The 10% margins cover sign-off's maximum
+  # RC at the slow corner, which put three pins up to 8 ps over that this extraction had passed.
   global_route -start_incremental
   unset_dont_use {HB*xp67_ASAP7*}
-  repair_design
+  repair_design -slew_margin 10 -cap_margin 10
   set_dont_use {HB*xp67_ASAP7*}
   repair_timing -setup -setup_margin 3
   unset_dont_use {HB*xp67_ASAP7*}

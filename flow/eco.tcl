@@ -96,7 +96,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # RC at the slow corner, which put three pins up to 8 ps over that this extraction had passed.
   global_route -start_incremental
   unset_dont_use {HB*xp67_ASAP7*}
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 20 -cap_margin 20
   set_dont_use {HB*xp67_ASAP7*}
   repair_timing -setup -setup_margin 3
   unset_dont_use {HB*xp67_ASAP7*}

@@ -14,7 +14,8 @@ synth-1 synthesis      -220     -420     not run not run  not run 62,547
 place-1 placement      -7.2     -0.010   not run not run  not run 59,714
 route-1 routed         -9.9     -0.019   +5.0    0        0       not run
 route-2 GDS            +24.6    0        +4.9    0        0       59,902
-route-3 GDS            see signoff-2
+route-3 GDS            +24.6    0        +4.9    0        0       59,904
+route-4 GDS            +24.6    0        +5.0    0        not run 59,904
 ======= ============== ======== ======== ======= ======== ======= ==========
 
 synth-1 is at LANES = 2 and every later run at LANES = 1. The area is the
@@ -36,7 +37,14 @@ Records
 * ``route-3.rst``: slew repair in the ECO stage, the own checks on the final
   layout, and its picture
 * ``signoff-1.rst``: first whole sign-off run, on route-2
-* ``signoff-2.rst``: whole sign-off run on route-3
+* ``route-4.rst``: slew and capacitance margins in the ECO stage, the own
+  checks on the final layout, and its picture
+* ``signoff-2.rst``: ``make signoff`` from a clean checkout on route-3, every
+  check passed but electrical (three pins over the slew limit)
+* ``signoff-3.rst``: slack and electrical checks on route-4 at 10% and 20%
+  ECO margins (signoff-3 and signoff-4)
+* ``signoff.csv``: the main figures of ``signoff-2``, written by ``signoff run
+  --record`` for the record check of later whole runs
 * ``scan-shift-1.rst``: scan shift through every chain and the four-state
   check of the final netlist, each also seen to fail on a broken copy
 * ``equiv-final-1.rst``: the routed netlist proved equal to the RTL, and the

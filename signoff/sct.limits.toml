@@ -3,7 +3,7 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling at twice the planned 80,000 cells of the L = 2 build
+# Ceiling at twice the planned 80,000 cells; the LANES = 1 netlist frozen at RTL freeze has 88,730
 cells = 160000
 
 [limits]
@@ -90,3 +90,14 @@ max = 64
 [[goal]]
 figure = "bench_max_replay_latency_cycles"
 max = 64
+
+# Outline fixed at RTL freeze: a 375.84 x 250.56 um die, sized for 63% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 94171
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.49
+max = 1.51

@@ -192,7 +192,14 @@ foreach memory $memories {
 # Each memory gets a clock buffer of its own at the mouth of its pin channel, like a leaf of the
 # nearest register leaf. Its input taps the branch above that leaf whose arrival comes closest
 # to the leaf registers' without passing it. The clock pins of the north row lie at the far end of
-# their channels, so their wire would make them late on the leaf's own branch.
+# their channels, so their wire would make them late on the leaf's own branch. A second buffer
+# beside the tapped branch's cell nearest to the mouth carries the long wire there, because that
+# wire on the branch itself would slow every register below it.
+# Both buffers are strong, because a leaf's small buffer on these wires made the far memories
+# of the north row late. Each memory aims 30 ps ahead of its leaf registers, since its read
+# paths start with a long clock-to-output.
+set memory_buffer [$db findMaster BUFx12f_ASAP7_75t_SL]
+set memory_lead 30.0
 set core_middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
 foreach memory $memories {
   lassign $memory pin root
@@ -217,26 +224,42 @@ foreach memory $memories {
   }
   lassign $best leaf_net leaf_x leaf_y register
   set driver [[$leaf_net getFirstOutput] getInst]
-  set target [get_property [get_pins [$register getName]] arrival_max_rise]
+  set target [expr {[get_property [get_pins [$register getName]] arrival_max_rise] - $memory_lead}]
 
-  # New clock buffer at the channel mouth
+  # New clock buffers at the channel mouth and at the tap
   set name "[$inst getName]_clock_buffer"
-  set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+  set buffer [odb::dbInst_create $block $memory_buffer $name]
   $buffer setLocation $x $mouth
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block "${name}_net"]
   [$buffer findITerm Y] connect $net
   $pin connect $net
+  set feeder [odb::dbInst_create $block $memory_buffer "[$inst getName]_clock_feed"]
+  $feeder setPlacementStatus PLACED
+  set feed [odb::dbNet_create $block "[$inst getName]_clock_feed_net"]
+  [$feeder findITerm Y] connect $feed
+  [$buffer findITerm A] connect $feed
   global_connect
 
-  # Try the branches up to five levels above the leaf, never the port's own net
+  # Try every branch from the leaf up to the root, never the port's own net
   set tap [dict get $parents [$leaf_net getName]]
   set candidates {}
-  while {[llength $candidates] < 5 && [llength [$tap getBTerms]] == 0} {
-    [$buffer findITerm A] connect $tap
+  while {[llength [$tap getBTerms]] == 0} {
+    set nearest ""
+    foreach iterm [$tap getITerms] {
+      lassign [[$iterm getInst] getLocation] pin_x pin_y
+      set distance [expr {abs($pin_x - $x) + abs($pin_y - $mouth)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set tap_x $pin_x
+        set tap_y $pin_y
+      }
+    }
+    $feeder setLocation $tap_x $tap_y
+    [$feeder findITerm A] connect $tap
     estimate_parasitics -placement
-    lappend candidates [list $tap [get_property [get_pins [$pin getName]] arrival_max_rise]]
-    [$buffer findITerm A] disconnect
+    lappend candidates [list $tap [get_property [get_pins [$pin getName]] arrival_max_rise] $tap_x $tap_y]
+    [$feeder findITerm A] disconnect
     if {![dict exists $parents [$tap getName]]} {
       break
     }
@@ -249,12 +272,107 @@ foreach memory $memories {
       set choice $candidate
     }
   }
-  lassign $choice tap arrival
-  [$buffer findITerm A] connect $tap
+  lassign $choice tap arrival tap_x tap_y
+  $feeder setLocation $tap_x $tap_y
+  [$feeder findITerm A] connect $tap
   puts [format "cts: %s clocked from %s at %.1f ps, its leaf registers at %.1f ps" \
-    [$inst getName] [$tap getName] $arrival $target]
+    [$inst getName] [$tap getName] $arrival [expr {$target + $memory_lead}]]
 }
 detailed_placement
+
+# Balance the top branches of core_clk
+# A long wire from a branch point to a far child clocks every register below it late (45 ps in
+# an earlier layout, where the memories' clock wires hung on the trunk). Each early child gets
+# buffers in front until its registers' mean arrival comes within 10 ps of its latest sibling's.
+# Only the first levels are balanced, where one buffer moves thousands of registers.
+proc tree_children {net} {
+  set children {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      lappend children [list $iterm [[$inst findITerm Y] getNet]]
+    } elseif {[regexp {^ICG} $master]} {
+      lappend children [list $iterm [[$inst findITerm GCLK] getNet]]
+    } elseif {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers $iterm
+    }
+  }
+  return [list $children $registers]
+}
+
+proc tree_registers {net} {
+  lassign [tree_children $net] children registers
+  foreach child $children {
+    lappend registers {*}[tree_registers [lindex $child 1]]
+  }
+  return $registers
+}
+
+proc mean_arrival {registers} {
+  set sum 0.0
+  foreach iterm $registers {
+    set sum [expr {$sum + [get_property [get_pins [$iterm getName]] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $registers]}]
+}
+
+proc register_skew {root} {
+  set arrivals [lmap iterm [tree_registers $root] {get_property [get_pins [$iterm getName]] arrival_max_rise}]
+  return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+}
+
+set clock_root [[$block findBTerm core_clk] getNet]
+estimate_parasitics -placement
+puts [format "cts: core_clk registers %.1f ps apart before balancing" [register_skew $clock_root]]
+for {set step 0} {$step < 8} {incr step} {
+  # Find the widest gap in the first four levels
+  set worst ""
+  set worst_gap 10.0
+  set level_nets [list $clock_root]
+  for {set level 0} {$level < 4} {incr level} {
+    set next {}
+    foreach net $level_nets {
+      set means {}
+      foreach child [lindex [tree_children $net] 0] {
+        set registers [tree_registers [lindex $child 1]]
+        if {$registers ne {}} {
+          lappend means [list [lindex $child 0] [mean_arrival $registers]]
+        }
+        lappend next [lindex $child 1]
+      }
+      if {[llength $means] < 2} {
+        continue
+      }
+      set latest [tcl::mathfunc::max {*}[lmap mean $means {lindex $mean 1}]]
+      foreach mean $means {
+        set gap [expr {$latest - [lindex $mean 1]}]
+        if {$gap > $worst_gap} {
+          set worst [lindex $mean 0]
+          set worst_gap $gap
+        }
+      }
+    }
+    set level_nets $next
+  }
+  if {$worst eq ""} {
+    break
+  }
+
+  # Delay that child by one buffer of its own size
+  set inst [$worst getInst]
+  set box [$inst getBBox]
+  set location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+  insert_buffer -buffer_cell [[$inst getMaster] getName] -load_pins [get_pins [$worst getName]] \
+    -location $location -buffer_name clock_balance -net_name clock_balance_net
+  estimate_parasitics -placement
+  puts [format "cts: %s was %.1f ps early, now registers %.1f ps apart" [$inst getName] $worst_gap \
+    [register_skew $clock_root]]
+}
 
 # Constrain again with the built tree
 # The port budgets count from the mean clock arrival, which only exists once the tree is built.

@@ -51,3 +51,15 @@ own-checks-selftest:
 	$(call own_checks_expect,slvt,pending_slvt,0,OPEN,slvt_share)
 	$(call own_checks_expect,absent,pending,1,FAIL,figures utilization slvt_share clock_skew macro_clock_offset clock_insertion clock_slew)
 	@echo "own-checks-selftest: PASS"
+
+# Flow against sign-off timing on the final layout
+# SIGNOFF_RUN names the folder of a sign-off run on this same layout.
+SIGNOFF_RUN ?= build/signoff/sct
+CORRELATE_DIR = $(RESULTS)/correlate
+
+.PHONY: correlate
+correlate: $(RESULTS)/final.odb flow/correlate.tcl scripts/correlate.py
+	@test -f $(SIGNOFF_RUN)/parasitics/SS.spef || { echo "correlate: $(SIGNOFF_RUN) holds no sign-off parasitics"; exit 1; }
+	INPUT_DB=$(RESULTS)/final.odb LABEL=final PARASITICS=extract SIGNOFF_SPEF=$(SIGNOFF_RUN)/parasitics/SS.spef \
+	  SDC=constraints/sct_func.sdc $(PNR) flow/correlate.tcl 2>&1 | tee $(CORRELATE_DIR).log; test $${PIPESTATUS[0]} -eq 0
+	python3 scripts/correlate.py $(CORRELATE_DIR)/final.tsv $(SIGNOFF_RUN) | tee $(CORRELATE_DIR)/table.rst

@@ -26,7 +26,9 @@ global_route -start_incremental
 # routes to the extracted wires.
 repair_timing -setup -setup_margin 15
 unset_dont_use {HB*xp67_ASAP7*}
-repair_timing -hold -hold_margin 5
+# Change no threshold voltage in hold repair, because its own setup recovery once swapped
+# 19,408 cells to win back 1.5 ps at one endpoint, and the SLVT share has a bar.
+repair_timing -hold -hold_margin 5 -skip_vt_swap
 set_dont_use {HB*xp67_ASAP7*}
 detailed_placement
 global_route -end_incremental

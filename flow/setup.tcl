@@ -38,3 +38,29 @@ source [file join $platform setRC.tcl]
 
 # Estimate clock wires on M5, which the tree uses, instead of the kit's mixed figure.
 set_wire_rc -clock -layer M5
+
+# Port budget reference
+# The router does not count the memories as macros, so the helper that the constraints source
+# would take their clock pins into the registers' mean arrival, and pick a memory pin as the
+# reference. Sign-off leaves them out. Each time the helper is read, its sink list is filtered
+# the same way before the constraints ask for an arrival.
+proc ::port_reference_filter {args} {
+  if {[info procs ::clock_arrival::sinks] eq "" || [string match "*registers only*" [info body ::clock_arrival::sinks]]} {
+    return
+  }
+  catch {rename ::clock_arrival::all_sinks {}}
+  rename ::clock_arrival::sinks ::clock_arrival::all_sinks
+  proc ::clock_arrival::sinks {clock} {
+    # registers only
+    set kept {}
+    dict for {corner pins} [::clock_arrival::all_sinks $clock] {
+      dict for {pin time} $pins {
+        if {![[[ord::get_db] findMaster [get_property [$pin instance] ref_name]] isBlock]} {
+          dict set kept $corner $pin $time
+        }
+      }
+    }
+    return $kept
+  }
+}
+trace add execution source leave ::port_reference_filter

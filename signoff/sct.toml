@@ -27,7 +27,11 @@ model = ["tb/fakeram7_256x256.sv"]
 [[extra_bench]]
 top = "sct_reset_tb"
 files = ["tb/fakeram7_256x256.sv", "tb/sct_reset_tb.sv"]
-plusargs = ["+test=registers", "+test=credits", "+test=traffic", "+test=stall", "+test=sweep_core", "+test=sweep_cfg"]
+plusargs = ["+test=registers", "+test=credits", "+test=traffic", "+test=stall", "+test=sweep_core", "+test=sweep_cfg",
+            "+test=sweep_both", "+test=in_reset", "+test=first_cycle",
+            "+test=power_up +order=together +verilator+rand+reset+2 +verilator+seed+1",
+            "+test=power_up +order=core_first +verilator+rand+reset+2 +verilator+seed+2",
+            "+test=power_up +order=port_first +verilator+rand+reset+2 +verilator+seed+3"]
 
 # Structure
 [[allow]]

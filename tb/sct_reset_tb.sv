@@ -20,6 +20,13 @@ module sct_reset_tb;
   // core_rst_n high, so it is driven in the 8th core_clk cycle after that edge.
   localparam int CREDIT_FIRST_EDGE = 8;
 
+  // A packet start needs this many samples after a core reset
+  localparam int SAMPLES_BEFORE_START = 20;
+
+  // Power-up orders hold the other reset this long
+  localparam int HELD_CORE_CYCLES = 400;
+  localparam int HELD_CFG_CYCLES = 64;
+
   localparam int ACCESS_TIMEOUT_CYCLES = 40;
   localparam int FAIL_LIMIT = 20;
 
@@ -198,6 +205,7 @@ module sct_reset_tb;
 
   int core_reset_count = 0;
   realtime core_assert_time = 0.0;
+  realtime core_release_time = 0.0;
   realtime ack_grace;
 
   // register expectations
@@ -291,6 +299,7 @@ module sct_reset_tb;
   task automatic release_core_reset();
     #(0.3 * core_period);
     core_rst_n = 1'b1;
+    core_release_time = $realtime;
   endtask
 
   task automatic pulse_core_reset(int cycles);
@@ -299,12 +308,19 @@ module sct_reset_tb;
     release_core_reset();
   endtask
 
-  task automatic pulse_cfg_reset(int cycles);
-    avoid_edges(cfg_period, cfg_phase);
-    cfg_rst_n = 1'b0;
+  realtime cfg_release_time = 0.0;
+
+  task automatic release_cfg_reset(int cycles);
     wait_cfg_cycles(cycles);
     #(0.25 * cfg_period);
     cfg_rst_n = 1'b1;
+    cfg_release_time = $realtime;
+  endtask
+
+  task automatic pulse_cfg_reset(int cycles);
+    avoid_edges(cfg_period, cfg_phase);
+    cfg_rst_n = 1'b0;
+    release_cfg_reset(cycles);
   endtask
 
   // Core-domain monitor
@@ -436,19 +452,38 @@ module sct_reset_tb;
   logic [SAMPLE_BITS-1:0] next_i [2];
   logic [SAMPLE_BITS-1:0] next_q [2];
   int starts_ignored = 0;
+  bit starts_in_reset = 1'b0;
+  int starts_offered = 0;
+  int samples_since_release = 0;
+  int samples_before_start = 0;
 
+  // Hold a packet start out of reset until the samples that the interface asks for have been given
   always begin
     bit valid;
     bit start;
+    bit in_reset;
     core_step();
+    in_reset = core_reset_sampled || core_rst_n !== 1'b1;
     valid = adc_running && ($urandom_range(99) < adc_percent);
-    start = valid && start_request;
-    if (start) begin
+    if (in_reset) begin
+      samples_since_release = 0;
+      start = valid && (start_request || starts_in_reset);
+      if (starts_in_reset)
+        adc_in_packet = 1'b0;
+      if (start && !start_request)
+        starts_offered++;
+    end else begin
+      start = valid && start_request && samples_since_release >= SAMPLES_BEFORE_START;
+      if (valid)
+        samples_since_release++;
+    end
+    if (start && start_request) begin
       start_request = 1'b0;
       adc_in_packet = 1'b1;
+      samples_before_start = samples_since_release - 1;
       packet_i = next_i;
       packet_q = next_q;
-      if (!core_reset_sampled && core_rst_n === 1'b1 && core_release_edge >= 2 * CORE_RESET_CYCLES) begin
+      if (!in_reset) begin
         packet_live = 1'b1;
         beat_count = '{0, 0};
         frame_beats = register_expected[REG_SYMBOL_LENGTH] / LANES;
@@ -685,10 +720,12 @@ module sct_reset_tb;
   always @(posedge cfg_clk) begin
     bit ack;
     bit ack_rise;
+    bit reset_before;
     ack = cfg_ack === 1'b1;
     ack_rise = ack && !previous_ack;
 
     // Track the port reset as sampled
+    reset_before = cfg_in_reset;
     cfg_reset_sampled = cfg_rst_n !== 1'b1;
     if (cfg_reset_sampled) begin
       if (!cfg_in_reset)
@@ -720,10 +757,15 @@ module sct_reset_tb;
         fail("cfg_ack is high after a port reset with no new request");
     end
 
-    // Check that no acknowledge comes while the core is in reset
-    if (cfg_edges_since_assert > CFG_ASSERT_EDGES && ack_rise && core_rst_n !== 1'b1 &&
+    // Check that cfg_ack is low from the 4th cycle of a port reset on. The edge that first
+    // samples the release still samples the last cycle of the reset.
+    if ((cfg_reset_sampled || reset_before) && cfg_edges_since_assert > CFG_ASSERT_EDGES && ack)
+      fail($sformatf("cfg_ack is high in cycle %0d of a port reset", cfg_edges_since_assert - 1));
+
+    // Check that cfg_ack is low while the core is in reset, once the assertion has crossed
+    if (cfg_edges_since_assert > CFG_ASSERT_EDGES && ack && core_rst_n !== 1'b1 &&
         $realtime - core_assert_time > ack_grace)
-      fail("cfg_ack rises while the core is in reset");
+      fail(ack_rise ? "cfg_ack rises while the core is in reset" : "cfg_ack stays high while the core is in reset");
 
     previous_ack = ack;
     previous_req = cfg_req === 1'b1;
@@ -1327,9 +1369,11 @@ module sct_reset_tb;
     note($sformatf("%0d beats checked", beats_checked));
   endtask
 
-  // Assert one reset in each core_clk cycle of a four-phase access, and check the result
-  // of the access and the accesses that follow
-  task automatic test_sweep(bit core_reset);
+  typedef enum {SWEEP_CORE, SWEEP_PORT, SWEEP_BOTH} sweep_t;
+
+  // Assert the core reset, the port reset or both in each core_clk cycle of a four-phase
+  // access, and check the result of the access and the accesses that follow
+  task automatic test_sweep(sweep_t mode);
     logic [7:0] targets [4] = '{REG_THRESHOLD, REG_SHIFT_LIMIT, REG_DEN_FLOOR, REG_RATIO_INIT};
     int span;
     int taken;
@@ -1366,22 +1410,304 @@ module sct_reset_tb;
             @(request_raised);
             wait_core_cycles(offset);
             #(0.4 * core_period);
-            if (core_reset)
-              pulse_core_reset(CORE_RESET_CYCLES);
-            else
-              pulse_cfg_reset(CFG_RESET_CYCLES);
+            case (mode)
+              SWEEP_CORE: pulse_core_reset(CORE_RESET_CYCLES);
+              SWEEP_PORT: pulse_cfg_reset(CFG_RESET_CYCLES);
+              default: fork
+                pulse_core_reset(CORE_RESET_CYCLES);
+                pulse_cfg_reset(CFG_RESET_CYCLES);
+              join
+            endcase
           end
         join
+
+        // Both resets leave no access pending, so every register is back at its reset value
+        if (mode == SWEEP_BOTH)
+          expect_reset_registers();
         read_register(REG_ID, $sformatf("first access after a reset at cycle %0d", offset));
         read_register(target, $sformatf("register after a reset at cycle %0d", offset));
         if (last_write_taken)
           taken++;
         read_register(REG_GAINS, $sformatf("second register after a reset at cycle %0d", offset));
       end
-      note($sformatf("%s sweep over %0d cycles: %0d accesses cut by the port reset, %0d results open to either order, %0d open writes taken",
-                     kind, span + 1, aborted, open, taken));
+      if (mode == SWEEP_BOTH)
+        note($sformatf("%s sweep over %0d cycles: %0d accesses cut by the port reset, every register back at its reset value",
+                       kind, span + 1, aborted));
+      else
+        note($sformatf("%s sweep over %0d cycles: %0d accesses cut by the port reset, %0d results open to either order, %0d open writes taken",
+                       kind, span + 1, aborted, open, taken));
     end
     check_credit_balance("after the sweep");
+  endtask
+
+  // Offer a transfer on every core port in each cycle of a minimum-length core reset
+  task automatic offer_in_core_reset(bit with_port_reset);
+    int offered;
+    int sent;
+    offered = starts_offered;
+    sent = sent_in_reset;
+    adc_percent = 100;
+    starts_in_reset = 1'b1;
+    send_in_reset = 1'b1;
+    if (with_port_reset) begin
+      fork
+        pulse_core_reset(CORE_RESET_CYCLES);
+        pulse_cfg_reset(CFG_RESET_CYCLES);
+      join
+    end else begin
+      pulse_core_reset(CORE_RESET_CYCLES);
+    end
+    starts_in_reset = 1'b0;
+    send_in_reset = 1'b0;
+    adc_percent = 46;
+    note($sformatf("%0d packet starts and %0d decisions offered during the reset", starts_offered - offered,
+                   sent_in_reset - sent));
+    if (starts_offered - offered < CORE_RESET_CYCLES || sent_in_reset - sent < 2 * CORE_RESET_CYCLES)
+      fail("the bench offered too few transfers during the reset");
+  endtask
+
+  // Raise a request inside a port reset and drop it before the release
+  task automatic request_inside_port_reset(bit write, int length, int first_cycle);
+    logic [31:0] kept;
+    kept = $urandom;
+    write_register(REG_SHIFT_LIMIT, kept);
+    fork
+      pulse_cfg_reset(length);
+      begin
+        do
+          cfg_step();
+        while (!cfg_reset_sampled || cfg_edges_since_assert < first_cycle);
+        cfg_write = write;
+        cfg_addr = REG_SHIFT_LIMIT;
+        cfg_wdata = ~kept;
+        cfg_req = 1'b1;
+        while (cfg_edges_since_assert < length)
+          cfg_step();
+        cfg_req = 1'b0;
+      end
+    join
+    wait_cfg_cycles(12);
+    read_register(REG_SHIFT_LIMIT, $sformatf("after a %s request in cycles %0d to %0d of a %0d-cycle port reset",
+                                             write ? "write" : "read", first_cycle, length, length));
+  endtask
+
+  task automatic test_in_reset();
+    ready_percent = '{60, 75};
+    restart_traffic();
+    wait_core_cycles(1000);
+
+    for (int round = 0; round < 4; round++) begin
+      string name;
+      case (round)
+        0: name = "core reset";
+        1: name = "core reset with every beat held";
+        2: name = "core reset with chain 1 held";
+        default: name = "both resets";
+      endcase
+      note($sformatf("every core port offers a transfer in each cycle of a minimum-length reset, %s", name));
+      if (round == 1)
+        ready_percent = '{0, 0};
+      if (round == 2)
+        ready_percent = '{100, 0};
+      wait_core_cycles($urandom_range(500, 200));
+      offer_in_core_reset(round == 3);
+      ready_percent = '{60, 75};
+
+      // The ADC keeps running without a start, so no beat may leave and STATUS bit 2 stays low
+      wait_core_cycles(300);
+      check_quiet_point("after the reset, no packet started since");
+      restart_traffic();
+      wait_core_cycles(1000);
+    end
+    check_quiet_point("after the core resets");
+
+    note("a request raised and dropped inside a port reset is never taken");
+    request_inside_port_reset(1'b1, CFG_RESET_CYCLES, 1);
+    request_inside_port_reset(1'b0, CFG_RESET_CYCLES, 1);
+    request_inside_port_reset(1'b1, 3 * CFG_RESET_CYCLES, CFG_RESET_CYCLES);
+    request_inside_port_reset(1'b0, 3 * CFG_RESET_CYCLES, CFG_RESET_CYCLES);
+    check_quiet_point("after the requests inside port resets");
+    note($sformatf("%0d beats checked, %0d register accesses", beats_checked, accesses_done));
+  endtask
+
+  real release_offset_min = 1.0e9;
+  real release_offset_max = -1.0e9;
+
+  // Time a core reset so that it ends offset core_clk cycles after the first cfg_clk edge that
+  // samples a new request. The reset is asserted before the request is raised, so the
+  // request must wait for the core and then be performed.
+  task automatic access_around_core_release(bit write, logic [7:0] address, int offset);
+    logic [31:0] value;
+    realtime sampled;
+    realtime assert_at;
+    write_register(address, ~register_reset(address));
+    value = $urandom;
+    @(posedge cfg_clk);
+    sampled = $realtime + 4 * cfg_period;
+    assert_at = sampled + (offset - CORE_RESET_CYCLES - 0.5) * core_period;
+    fork
+      begin
+        #(assert_at - $realtime);
+        pulse_core_reset(CORE_RESET_CYCLES);
+      end
+      begin
+        wait_cfg_cycles(2);
+        #(cfg_skew);
+        cfg_access(write, address, value);
+      end
+    join
+    if (core_assert_time > access_request_time)
+      fail($sformatf("bench: the core reset came %0.2f ns after the request", core_assert_time - access_request_time));
+    if ((core_release_time - sampled) / core_period < release_offset_min)
+      release_offset_min = (core_release_time - sampled) / core_period;
+    if ((core_release_time - sampled) / core_period > release_offset_max)
+      release_offset_max = (core_release_time - sampled) / core_period;
+    if (!access_acked) begin
+      fail($sformatf("the %s of 0x%02h around a core reset was not acknowledged", write ? "write" : "read", address));
+      return;
+    end
+    if (access_ack_time < core_release_time)
+      fail($sformatf("the %s of 0x%02h was acknowledged %0.2f ns before the core reset ended",
+                     write ? "write" : "read", address, core_release_time - access_ack_time));
+    if (write) begin
+      register_expected[address] = value & register_mask(address);
+      read_register(address, $sformatf("write with the core reset ending %0d cycles after the edge that took it", offset));
+    end else if (access_data !== register_reset(address)) begin
+      fail($sformatf("read of 0x%02h with the core reset ending %0d cycles after the edge that took it gives 0x%08h, wants the reset value 0x%08h",
+                     address, offset, access_data, register_reset(address)));
+    end
+  endtask
+
+  task automatic test_first_cycle();
+    logic [7:0] targets [4] = '{REG_THRESHOLD, REG_SHIFT_LIMIT, REG_DEN_FLOOR, REG_GAINS};
+
+    note("register access in the first cfg_clk cycle after a port reset");
+    for (int round = 0; round < 8; round++) begin
+      logic [7:0] target;
+      target = targets[round % 4];
+      write_register(target, $urandom);
+      #(real'($urandom_range(4999)) / 1000.0);
+      pulse_cfg_reset(CFG_RESET_CYCLES);
+      if (round % 2 == 0)
+        read_register(target, "read raised in the first cycle after a port reset");
+      else
+        write_register(target, $urandom);
+      if (access_request_time - cfg_release_time > cfg_period)
+        fail($sformatf("bench: the request came %0.1f ns after the port reset", access_request_time - cfg_release_time));
+      if (round % 2 == 1)
+        read_register(target, "write raised in the first cycle after a port reset");
+    end
+
+    note("register requests taken in each core_clk cycle around the end of a core reset");
+    for (int kind = 0; kind < 2; kind++)
+      for (int offset = -10; offset <= 9; offset++)
+        access_around_core_release(kind == 0, targets[(offset + 10) % 4], offset);
+    note($sformatf("core_rst_n rose from %0.1f to %0.1f core_clk cycles after the edge that took the request",
+                   release_offset_min, release_offset_max));
+    check_all_registers("after the accesses around core resets");
+
+    for (int round = 0; round < 2; round++) begin
+      note($sformatf("ADC valid %0d%% from the first cycle after a core reset, start after %0d samples, decisions on the first credits",
+                     round == 0 ? 100 : 46, SAMPLES_BEFORE_START));
+      ready_percent = '{100, 100};
+      decision_percent = 100;
+      adc_running = 1'b1;
+      adc_percent = round == 0 ? 100 : 46;
+      pulse_core_reset(CORE_RESET_CYCLES);
+      for (int chain = 0; chain < 2; chain++) begin
+        next_i[chain] = SAMPLE_BITS'($urandom);
+        next_q[chain] = SAMPLE_BITS'($urandom);
+      end
+      start_request = 1'b1;
+      push_symbol(2'b11, 1'b0, DECISION_DEPTH, DECISION_DEPTH);
+      push_symbol(2'b11, 1'b0, 3, 5);
+      push_symbol(2'b11, 1'b0, 6, 1);
+      wait (!start_request);
+      if (samples_before_start != SAMPLES_BEFORE_START)
+        fail($sformatf("bench: the start came after %0d samples", samples_before_start));
+      wait_core_cycles(1200);
+      drain_decisions(50);
+      check_credit_balance("after decisions on the first credits");
+      read_register(REG_STATUS, "live resampling after the earliest start");
+      read_register(REG_UPDATE_COUNT, "symbols closed on the first credits");
+      if (beat_count[0] < 100 || beat_count[1] < 100)
+        fail($sformatf("only %0d and %0d beats after the earliest start", beat_count[0], beat_count[1]));
+    end
+    decision_percent = 70;
+    adc_percent = 46;
+    check_quiet_point("end of the first-cycle cases");
+    note($sformatf("%0d beats checked, %0d register accesses", beats_checked, accesses_done));
+  endtask
+
+  // Power-up from any state: both resets are low from time zero, and each order releases
+  // one of them at its minimum length
+  string order = "together";
+
+  task automatic run_core_alone();
+    note("core out of reset with the port reset held");
+    adc_running = 1'b1;
+    push_symbol(2'b11, 1'b0, 4, 6);
+    push_symbol(2'b11, 1'b0, 7, 2);
+    start_packet();
+    drain_decisions(20);
+    check_credit_balance("core alone after power-up");
+  endtask
+
+  task automatic power_up();
+    note($sformatf("power-up, %s", order));
+    case (order)
+      "together": begin
+        fork
+          begin
+            wait_core_cycles(CORE_RESET_CYCLES);
+            release_core_reset();
+          end
+          release_cfg_reset(CFG_RESET_CYCLES);
+        join
+      end
+      "core_first": begin
+        fork
+          begin
+            wait_core_cycles(CORE_RESET_CYCLES);
+            release_core_reset();
+            run_core_alone();
+          end
+          release_cfg_reset(HELD_CFG_CYCLES);
+        join
+      end
+      "port_first": begin
+        fork
+          begin
+            wait_core_cycles(HELD_CORE_CYCLES);
+            release_core_reset();
+          end
+          begin
+            release_cfg_reset(CFG_RESET_CYCLES);
+            read_register(REG_THRESHOLD, "read raised in the first cycle after the port reset, core in reset");
+          end
+        join
+        if (access_ack_time < core_release_time)
+          fail($sformatf("a read was acknowledged %0.1f ns before the core reset ended", core_release_time - access_ack_time));
+      end
+      default: fail($sformatf("unknown power-up order %s", order));
+    endcase
+  endtask
+
+  task automatic test_power_up();
+    check_all_registers("after power-up");
+    check_credit_balance("after power-up");
+    ready_percent = '{70, 85};
+
+    // Keep a packet that the core started alone, because the bench follows one packet at a time
+    if (packet_live) begin
+      decision_traffic = 1'b1;
+      register_traffic = 1'b1;
+    end else begin
+      restart_traffic();
+    end
+    wait_core_cycles(1500);
+    check_quiet_point("traffic after power-up");
+    note($sformatf("%0d beats checked, %0d register accesses", beats_checked, accesses_done));
   endtask
 
   // Main
@@ -1393,6 +1719,7 @@ module sct_reset_tb;
     void'($value$plusargs("cfg_period_ns=%f", cfg_period));
     void'($value$plusargs("cfg_phase_ns=%f", cfg_phase));
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    void'($value$plusargs("order=%s", order));
     void'($urandom(seed));
     ack_grace = CORE_ASSERT_EDGES * core_period + 4 * cfg_period;
     core_skew = 0.15 * core_period;
@@ -1400,7 +1727,14 @@ module sct_reset_tb;
     expect_reset_registers();
     note($sformatf("core_clk %0.3f ns, cfg_clk %0.3f ns, seed %0d", core_period, cfg_period, seed));
 
+    // Check the design's assertions only once both resets have reached every register
+    $assertoff(0, dut);
     fork
+      begin
+        repeat (4) @(posedge core_clk);
+        repeat (2) @(posedge cfg_clk);
+        $asserton(0, dut);
+      end
       forever #(core_period / 2.0) core_clk = ~core_clk;
       begin
         #(cfg_phase);
@@ -1414,18 +1748,7 @@ module sct_reset_tb;
       run_register_traffic();
     join_none
 
-    // Apply both resets together at their minimum lengths
-    fork
-      begin
-        wait_core_cycles(CORE_RESET_CYCLES);
-        release_core_reset();
-      end
-      begin
-        wait_cfg_cycles(CFG_RESET_CYCLES);
-        #(0.25 * cfg_period);
-        cfg_rst_n = 1'b1;
-      end
-    join
+    power_up();
     wait_core_cycles(2 * CORE_RESET_CYCLES);
 
     case (test_name)
@@ -1433,8 +1756,12 @@ module sct_reset_tb;
       "credits": test_credits();
       "traffic": test_traffic();
       "stall": test_stall();
-      "sweep_core": test_sweep(1'b1);
-      "sweep_cfg": test_sweep(1'b0);
+      "sweep_core": test_sweep(SWEEP_CORE);
+      "sweep_cfg": test_sweep(SWEEP_PORT);
+      "sweep_both": test_sweep(SWEEP_BOTH);
+      "in_reset": test_in_reset();
+      "first_cycle": test_first_cycle();
+      "power_up": test_power_up();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -45,15 +45,15 @@ lock:
 	signoff lock
 
 bench:
-	signoff run signoff/sct.toml --only lock,design,bench,mutants
+	signoff run signoff/sct.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 synth: $(SYNTH_NETLIST)
 
 early-synth: $(SYNTH_NETLIST)
-	signoff run signoff/sct.toml --early $(SYNTH_NETLIST)
+	signoff run signoff/sct.toml --early $(SYNTH_NETLIST) --out build/signoff/early-synth
 
 early: $(RESULTS)/placed.odb
-	signoff run signoff/sct.toml --early $(RESULTS)/placed.def
+	signoff run signoff/sct.toml --early $(RESULTS)/placed.def --out build/signoff/early
 
 # Feed points of the supply pins, regenerated from the final DEF and held to the committed list
 check_power_sources: $(RESULTS)/final.odb

@@ -9,7 +9,7 @@ it. The arithmetic that produces the samples and the timing updates is in
 :doc:`specification`.
 
 ``LANES`` (L) is the number of resampler lanes per chain. The delivered build
-has L = 2.
+has L = 1, frozen at RTL freeze (see the README).
 
 Clocks and resets
 -----------------

@@ -1,100 +1,377 @@
 Integration notes
 =================
 
-This page tells you what the chip around ``sct`` must provide. The ports and
-registers themselves are specified in :doc:`interface`.
+``sct`` is placed as one hard block of 375.84 x 250.56 um. It is clocked by
+``core_clk`` at 1.40 GHz and ``cfg_clk`` at 200 MHz, which are asynchronous to
+each other, and has its own clock tree for each. Its signals route on M1 to M7,
+its supply pins are M7 straps, and M8 and M9 over it are left to your power
+grid. This page gives what you need to place the block, connect it and time it
+at the top. The ports and registers themselves are specified in the Interface
+specification.
 
-Clocks and resets
------------------
+Each figure names the run that measured it, with the run names of the Runs
+document. Geometry and clock tree are those of the layout of ``route-4``, and
+the sign-off figures those of ``signoff-5``, the whole sign-off run on that
+layout, which ended in SIGNOFF PASS.
 
-Drive ``core_clk`` at 1.40 GHz and ``cfg_clk`` at 200 MHz from unrelated
-sources if you like. The block synchronizes everything that crosses between
-them. Each reset may be asserted at any time without a clock, and must stay low
-for its minimum length (16 ``core_clk`` cycles, 4 ``cfg_clk`` cycles) with its
-clock running, because the release is synchronous.
+Outline and pins
+----------------
 
-The demapper's credit counters must be cleared by the same core reset as the
-block and must leave reset no later than the block. After the release the block
-returns 8 credits per stream, and the demapper must not send a decision before
-it holds a credit.
+The die is 375.84 x 250.56 um with the core 2.16 um inside it on every side.
+Chain 0's eight replay buffer macros form a row along the north edge and chain
+1's along the south edge, both from the west edge to x = 311.36 um. The east
+column beyond them holds the estimator, the decision registers and the
+register port, which is why the north and south pins all stand east of x =
+313.6 um.
 
-Bring-up
---------
+.. code-block:: text
 
-After reset every register holds a value that suits the 3.2 us guard interval
-(``SYMBOL_LENGTH`` 5,120, ``MIDDLE`` 3,072). To run a packet:
+                     north, M5: dm0_*, dm1_*  (x 313.60 to 372.64)
+              +--------------------------------------+-------------+
+              | chain 0 macros                       | estimator,  |
+              |                                      | decisions   |
+   west, M4   +--------------------------------------+-------------+   east, M4
+   adc0_*     | capture, windows, lanes, output FIFOs              |   fft0_*
+   adc1_*     +--------------------------------------+-------------+   fft1_*
+              | chain 1 macros                       | register    |
+              |                                      | port        |
+              +--------------------------------------+-------------+
+                     south, M5: clocks, resets, scan, cfg_*  (x 313.64 to 372.25)
 
-1. Program ``SYMBOL_LENGTH`` and ``MIDDLE`` for the packet's guard interval,
-   ``GAINS``, ``THRESHOLD``, ``SHIFT_LIMIT`` and ``RATIO_INIT``. Values that
-   steer traffic take effect at the next symbol start, so write them before
-   the packet or at least 64 cycles before a symbol boundary.
-2. Assert ``adc0_start`` and ``adc1_start`` with valid on the packet's first
-   sample. The first beat of symbol 0 follows on both FFT ports.
-3. Return each symbol's decisions on the demapper ports with the stream mask of
-   the packet and the replay tag that the FFT port gave the symbol.
-4. Read ``UPDATE_COUNT``, ``REPLAY_COUNT``, ``EVENT_COUNT`` and ``STATUS`` to
-   monitor the loop.
+Every signal pin is a 0.024 x 0.24 um shape at the die edge, on the layer's
+48 nm track grid. Positions are from the final DEF of ``route-4``, in um from
+the south-west corner.
 
-Equalizer scale
----------------
+====== ===== ============================================ ================= =======
+Edge   Layer Ports, in order along the edge               Span              Pitch
+====== ===== ============================================ ================= =======
+West   M4    ``adc0_*`` from y = 125.28 northwards,       y 89.77 to 160.76 1.392
+             ``adc1_*`` from there southwards, each in
+             the order valid, start, ``i[0:11]``,
+             ``q[0:11]``
+East   M4    ``fft0_*`` northwards and ``fft1_*``         y 89.48 to 161.05 1.008
+             southwards from y = 125.28, each in the
+             order valid, ready, first, replay,
+             ``i[0:15]``, ``q[0:15]``
+North  M5    ``dm0_*`` then ``dm1_*`` from west to east,  x 313.60 to       0.480
+             each in the order valid, last, replay,       372.64
+             streams, tone, ``d_i``, ``d_q``, ``y_i``,
+             ``y_q``, credit
+South  M5    ``core_clk`` (x = 313.644), ``core_rst_n``,  x 313.64 to       0.528
+             ``scan_en``, then ``scan_in[k]`` and         372.25
+             ``scan_out[k]`` in pairs for k = 0 to 15,
+             then ``cfg_clk`` (x = 332.124),
+             ``cfg_rst_n``, ``cfg_req``, ``cfg_write``,
+             ``cfg_addr``, ``cfg_wdata``, ``cfg_ack``,
+             ``cfg_rdata``
+====== ===== ============================================ ================= =======
 
-The estimator assumes that a decision level of 1 is 256 LSB of the equalized
-tone (y = 256 d for a perfect tone). If your equalizer uses another scale, its
-timing error and every loop and replay figure scale with it.
+The block has 360 signal pins (52 west, 72 east, 124 north, 112 south). With
+one resampler lane per chain (``LANES`` = 1), ``fftN_i`` and ``fftN_q`` are 16
+bits wide.
 
-Traffic limits
+Power
+-----
+
+The supply pins are the block's M7 straps. They run north to south over the
+whole die height and alternate between VSS and VDD every 5.4 um.
+
+===== ===== ========== =============== ========================= ======
+Net   Layer Width (um) Pitch (um)      Centres (x, um)           Straps
+===== ===== ========== =============== ========================= ======
+VSS   M7    0.544      10.8            4.86, 15.66 ... 372.06    35
+VDD   M7    0.544      10.8            10.26, 21.06 ... 366.66   34
+===== ===== ========== =============== ========================= ======
+
+Nothing of the block lies on M8 or M9. Run M8 straps east to west over the
+block and connect each of them to every M7 pin strap of its net that it
+crosses. The IR analysis assumes an M8 strap of each net every 21.6 um, VDD at
+y = 10.8 um and VSS at y = 21.6 um, then every 21.6 um up the die. That gives
+12 VDD and 11 VSS straps and the 408 VDD and 385 VSS feed points that
+``signoff/sct.power.toml`` lists (written by ``scripts/power_sources.py`` from
+the final DEF). Keep your straps at least that dense over the block, because a
+sparser grid feeds fewer points and the block's drop rises.
+
+The requirements allow a static drop of 2% of the supply per rail, divided
+between the levels because their drops add. The analysis of ``signoff-5``
+held every feed point at an ideal supply and took the power of the workload
+run at the typical corner (0.70 V).
+
+============================== =========================== =============
+Figure                         Value                       Run
+============================== =========================== =============
+Block power, workload run      132.0 mW, 102.8 mW of it in ``signoff-5``
+                               the macros
+Static drop on VDD             4.04 mV, 0.578%             ``signoff-5``
+Static drop on VSS             4.02 mV, 0.574%             ``signoff-5``
+Left to the top's grid         1.42% per rail, about 10 mV ``signoff-5``
+                               at 0.70 V
+============================== =========================== =============
+
+Your grid, package and supply must therefore stay within 1.42% per rail from
+the source to the feed points, at the block's current.
+
+Clocks
+------
+
+Both clock pins are on the south edge, and each tree starts right there. The
+late arrival of the rising edge at the block's sinks, counted from the clock
+pin, was measured on the final layout of ``route-4`` by ``flow/measure.tcl``
+(in ps). The same trees serve shift mode.
+
+========== ====== ============= ========== ============= ==========
+Clock      Corner Earliest sink Earliest   Mean of all   Latest
+                                register   sinks         register
+========== ====== ============= ========== ============= ==========
+core_clk   SS     232.5 (macro) 285.8      318.2         345.2
+core_clk   FF     156.4 (macro) 182.7      214.1         240.5
+cfg_clk    SS     68.1          68.1       68.8          69.4
+cfg_clk    FF     40.1          40.1       40.8          42.1
+========== ====== ============= ========== ============= ==========
+
+``core_clk`` reaches 15,215 registers and 16 macros, ``cfg_clk`` 83 registers.
+The register skew of ``core_clk`` is 59.4 ps at SS and 57.8 ps at FF
+(``route-4``).
+
+The port budgets below count from the mean clock arrival at the registers.
+The sign-off command takes each register's arrival midway between early and
+late, which is why its mean lies below the late arrivals above.
+
+========== ========== ========== ========== =============
+Clock      SS         TT         FF         Run
+========== ========== ========== ========== =============
+core_clk   301.8 ps   238.0 ps   204.9 ps   ``signoff-5``
+cfg_clk    64.8 ps    47.5 ps    38.6 ps    ``signoff-5``
+========== ========== ========== ========== =============
+
+Balance your tree so that the registers that exchange data with the block see
+the edge when the block's registers do on average. In other words, give the
+block's clock pin an insertion delay of 302 ps at SS and 205 ps at FF for
+``core_clk``, and 65 ps and 39 ps for ``cfg_clk``. An error in this balance
+moves straight into one side of every port budget. The 294 port registers of
+``core_clk`` lie within 30.6 ps of the mean at SS and 29.9 ps at FF, and the
+75 of ``cfg_clk`` within 1.4 ps (``signoff-5``). That spread is already inside
+the block's share.
+
+Do not balance against the earliest sink. The earliest ``core_clk`` sinks are
+the replay buffer macros, which the tree clocks early on purpose, because the
+macro read is the longest path into the read gather. They lead the earliest
+register by 53.3 ps at SS and 26.3 ps at FF, and the latest macro is still
+14.7 ps (SS) and 18.2 ps (FF) ahead of the latest register (``route-4``). No
+macro pin is on a port path.
+
+Port budgets
+------------
+
+Every function input ends at a register near its pin, and every output comes
+straight from a flip-flop. The share of the period outside the block is set in
+``constraints/sct_func.sdc`` as the input or output delay against the register
+nearest the mean clock arrival, with a minimum of 0 in every case. Inside is
+what is left of the period after that share and the 21 ps setup uncertainty,
+for the path between the pin and its first or last register. The slacks are the
+worst of each group at ``signoff-5`` (setup at SS, hold at FF).
+
+================== ======= ======== ======== ======== ========= ====================
+Ports              Dir     Outside  Outside  Inside   Setup SS  Hold FF
+                           share    (ps)     (ps)     (ps)      (ps)
+================== ======= ======== ======== ======== ========= ====================
+``adcN_*``         in      45%      321.3    371.7    +121.5    +9.3
+``fftN_ready``     in      40%      285.6    407.4    +62.8     +41.6
+``fftN_*``         out     40%      285.6    407.4    +40.5     +72.2
+``dmN_*``          in      65%      464.1    228.9    +41.2     +7.3
+``dmN_credit``     out     65%      464.1    228.9    +26.9     +59.5
+``cfg_*``          in      50%      2,500    2,479    +2,330.6  +15.2
+``cfg_ack``,       out     50%      2,500    2,479    +2,234.9  +68.0
+``cfg_rdata``
+``scan_in``        in      50%      357.0    336.0    +90.7     +5.0
+``scan_out``       out     50%      357.0    336.0    +24.8     +57.6
+================== ======= ======== ======== ======== ========= ====================
+
+The scan rows are those of function mode and give the ``core_clk`` chains 0 to
+14. Chain 15 has 50% of ``cfg_clk`` outside, as the register port has. The
+first stage of the ADC and decision inputs is the port register itself
+(``u_capture.port_*``, ``u_decision.port_*``), under the pins. ``fftN_ready``
+goes through the output FIFO's count into its space flag. The outputs come
+straight from the output FIFO's flip-flops, the credit flip-flop and the
+register port's acknowledge and read data flip-flops.
+
+Because every minimum delay is 0, an input must not change before the block's
+mean clock arrival, and the hold margin at the decision and ADC pins is less
+than 10 ps at FF. Fix hold on your side of these ports. Sign-off drives every
+input with ``BUFx4_ASAP7_75t_R`` and loads every output with 4 fF, so a weaker
+driver or a heavier load needs its own timing.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own clock domain (Interface specification, section Clocks
+and resets). Hold it low for at least its minimum length with its clock
+running.
+
+============== ============ ============== ==========================================
+Reset          Clock        Minimum low    Clears
+============== ============ ============== ==========================================
+``core_rst_n`` ``core_clk`` 16 cycles      the datapath, loop, replay state, decision
+                                           FIFOs and every register
+``cfg_rst_n``  ``cfg_clk``  4 cycles       the register port front end alone
+============== ============ ============== ==========================================
+
+The two resets may be asserted together or alone and released in either order.
+While the core is in reset, ``cfg_ack`` stays low and a pending access waits
+until the core has left reset. A register port reset alone clears only the
+port front end. ``cfg_ack`` is low from the 4th ``cfg_clk`` cycle of the
+reset on. An access in flight may still take effect in the core, but no
+acknowledge is given, so the host must start it again after the reset. After
+a core reset, deliver at least 20 ADC samples before the first packet start.
+
+Register port
+-------------
+
+The register port is a four-phase handshake in ``cfg_clk`` (Interface
+specification, section Function ports, register port):
+
+1. Raise ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``
+   stable, and hold all four until ``cfg_ack`` rises.
+2. Take ``cfg_rdata`` while ``cfg_ack`` is high. A write has taken effect in
+   the core by then.
+3. Lower ``cfg_req`` and wait for ``cfg_ack`` to fall before the next request.
+
+An access takes about 5 ``cfg_clk`` cycles plus 6 ``core_clk`` cycles.
+
+Streams and decisions
+---------------------
+
+Both ADC chains must assert valid in the same cycles and start on the same
+sample. The FFT may hold ``fftN_ready`` low for 40,000 cycles without losing
+live samples, but during a replay a stall of more than about 60 cycles can end
+the replay early (Interface specification, sections Function ports and Buffer
+capacity and overrun).
+
+The demapper returns, for each decision, the equalized tone at the block's
+scale. A decision level of 1 is 256 LSB of ``dmN_y_i`` and ``dmN_y_q``, so an
+error-free tone with decision d = d_i + j d_q arrives as y = 256 d, where each
+level is 2c - 63 for the 6-bit code c. The largest level (63) gives 16,128.
+The estimator's slope constant is derived from this scale, so it must hold for
+every modulation. With another scale, every timing error and every loop and
+replay figure scales with it (Specification, section Estimator).
+
+Each decision also carries the symbol's stream mask and replay tag (Interface
+specification, section Function ports, demapper decisions):
+
+* ``dmN_streams`` names the streams that carry decisions for the symbol. It
+  must be the same on every decision of the symbol and on both streams. The
+  block closes the symbol when every named stream has delivered its
+  ``dmN_last``. A stream that is not named sends nothing for that symbol. Each
+  port's own bit (``dm0_streams[0]``, ``dm1_streams[1]``) is not read.
+* ``dmN_replay`` is copied from ``fftN_replay`` of the symbol. Decisions of
+  a replayed symbol are taken and credited, but never enter the estimator and
+  never close a symbol.
+
+Flow control uses one credit per decision. Each stream has a FIFO of 8
+decisions, and the demapper keeps a credit counter for each stream, sends only
+while it holds a credit and spends one per decision. The block pulses
+``dmN_credit`` once for every decision that it takes out of the FIFO.
+
+=================== ===========================================================
+Event               Credit link
+=================== ===========================================================
+``core_rst_n`` low  No credit is returned and decisions are ignored. The
+                    demapper's counters must be cleared by the same reset.
+``core_rst_n`` high The demapper's counters must leave reset no later than the
+                    block. The block returns 8 credits on each stream in 8
+                    consecutive cycles, the first sampled high at the 8th
+                    rising edge of ``core_clk`` after the first edge at which
+                    the reset is sampled high.
+``cfg_rst_n``       No effect on the credit link.
+Full FIFO           A decision is dropped and counted in ``EVENT_COUNT``.
+=================== ===========================================================
+
+Scan
+----
+
+``scan_en`` high shifts every chain and opens every clock gate. In function
+mode it must be low. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The
+chains were stitched in ``route-2``, whose placement ``route-4`` keeps, and
+the scan shift check passed on ``route-4``.
+
+======== ============ ======================== ==================================
+Chains   Clock        Flip-flops               Shift
+======== ============ ======================== ==================================
+0 to 14  ``core_clk`` 1,013 each               inverts the pattern (QN, odd length)
+15       ``cfg_clk``  80                       does not invert
+======== ============ ======================== ==================================
+
+The chains hold 15,275 flip-flops in all. The 23 asynchronous flip-flops of
+the reset synchronizers are in no chain (``scan-shift-1``). Shift runs at 100
+MHz, a 10 ns period on both clocks (``constraints/sct_shift.sdc``), with
+``scan_en`` held high and the same port shares as function mode, so
+``scan_in`` and ``scan_out`` have 5 ns outside. Shift mode met setup with 3.28
+ns of slack at SS and hold with 5.0 ps at FF (``signoff-5``). Sign-off holds
+``scan_en`` constant in each mode, so its own switching between shift and
+capture is not timed.
+
+Timing the block at the top
+---------------------------
+
+Your timing of the block matches sign-off's when you time it with propagated
+clocks, parasitics from the final routes and the block's own constraints:
+
+* Clocks of 714 ps (``core_clk``) and 5 ns (``cfg_clk``) in function mode and
+  10 ns for both in shift mode, with 21 ps setup and 8 ps hold uncertainty.
+* ``scan_en`` at 0 by case analysis in function mode, at 1 in shift mode.
+* Derates of 5% early and late on cells and nets, and 10% on the replay buffer
+  macros, whose timing view is typical only.
+* Between ``cfg_clk`` and ``core_clk`` in both directions, a maximum delay of
+  one ``core_clk`` period (714 ps, or 10 ns in shift mode) with
+  ``-ignore_clock_latency``, and no hold check. These paths are the register
+  port's request and acknowledge synchronizers, the address, write data and
+  read data that they qualify, and the core reset status. Do not declare the
+  clocks asynchronous with clock groups or a full false path, because that
+  removes the bound.
+* From ``core_rst_n`` a maximum delay of one ``core_clk`` period, and from
+  ``cfg_rst_n`` one ``cfg_clk`` period (5 ns), with ``-ignore_clock_latency``
+  and no hold check. Each pin reaches only its own synchronizer. The
+  ``core_rst_n`` path inside the block takes 411 ps at SS, with 302.4 ps of
+  slack (``signoff-5``).
+* The port budgets of the section above, against the mean clock arrival.
+
+``constraints/sct_func.sdc`` and ``constraints/sct_shift.sdc`` hold these
+lines. If your top has other paths between the same two clocks, limit the
+crossing and reset exceptions to the block's instance. Both files find the
+register nearest the mean clock arrival with the sign-off command's port budget
+procedures (``/opt/signoff/sdc.tcl``), which your timing session must be able
+to read.
+
+Hand-off views
 --------------
 
-* The FFT may hold ``fftN_ready`` low for 40,000 cycles without losing live
-  samples. A longer stall sets ``STATUS`` bit 0 and live traffic restarts at
-  the next packet start.
-* During a replay, a stall of more than about 60 cycles can end the replay
-  early. The FFT then sees a replayed symbol that is shorter than its length.
-* Both ADC chains must assert valid in the same cycles.
+``make views`` collects the hand-off views of the final layout in
+``build/sct/views``. ``manifest.txt`` there lists each view with its source
+and SHA-256 checksum, and ``make check_views`` reads the views back against
+the RTL ports and the final DEF. Before you use a set of views, check that the
+netlist's checksum in its manifest is that of the layout you integrate
+(``route-4``: ``934962c7a6fc...``).
 
-Physical views
---------------
+=================== ================= ================================================
+View                File              Carries
+=================== ================= ================================================
+Layout              ``sct.gds``       the final layout merged with the standard cells'
+                                      layouts. The SRAM macros stay black boxes,
+                                      so their layouts are merged at the top.
+Abstract            ``sct.lef``       the outline, the signal and supply pins, and
+                                      obstructions over the layers that the block uses
+Timing, slow        ``sct_slow.lib``  a timing model at SS in function mode, from the
+                                      final database and parasitics
+Timing, fast        ``sct_fast.lib``  the same at FF
+Netlist             ``sct.v``         the final netlist
+Parasitics          ``sct.spef``      the extraction of the final routes
+Constraints         ``sct_func.sdc``, the block's constraints in function and scan
+                    ``sct_shift.sdc`` shift mode
+=================== ================= ================================================
 
-The block is delivered as a routed layout with its abstract, netlist, Liberty
-views at the slow and fast corners, parasitics and constraints. Signals use M1
-to M7. The block's supply pins are on M7 straps, and nothing of the block lies
-on M8 or M9, which carry the top's power. Connect the top's M8 straps to the M7
-pins where they cross. The IR analysis of the block assumes feed points at
-those crossings, with an M8 strap of each net every 21.6 um: VDD at 10.8 um
-and VSS at 21.6 um above the die's south edge, then every 21.6 um. Keep the
-top's straps at least that dense over the block.
-
-Run ``make views`` to collect the hand-off views in ``build/sct/views``. The
-file ``manifest.txt`` there lists every view with its source and SHA-256
-checksum, and ``make check_views`` reads the views back against the RTL ports
-and the final DEF.
-
-=================== ========================== ==================================================
-View                File                       Contents
-=================== ========================== ==================================================
-Layout              ``sct.gds``                final layout merged with the cells' layouts, the
-                                               SRAMs as black boxes
-Abstract            ``sct.lef``                375.84 x 250.56 um, M1 to M7 obstructed, signal
-                                               pins on M4 (west, east) and M5 (north, south),
-                                               VDD and VSS on M7 straps
-Timing, slow        ``sct_slow.lib``           SS, 0.63 V, 100 C, function mode
-Timing, fast        ``sct_fast.lib``           FF, 0.77 V, 0 C, function mode
-Netlist             ``sct.v``                  final netlist with fill and tap cells
-Parasitics          ``sct.spef``               one extraction of the final routes with the PDK's
-                                               rules
-Constraints         ``sct_func.sdc``,          function and scan shift modes
-                    ``sct_shift.sdc``
-=================== ========================== ==================================================
-
-Each timing view is written in a session of its own, without driving cells on
-the inputs, so you must set your own drivers at the top. The clock arcs include
-the block's clock tree, so time the block with propagated clocks. With ideal
-clocks the timer removes that insertion delay from every arc. The views leave
-out the exceptions between the two clocks, which you must repeat at the top
-from ``sct_func.sdc``. Both SDC files source the port budget procedures of the
-sign-off command (``/opt/signoff/sdc.tcl``), which your timing session must be
-able to read.
-
-Pins stand by interface: ADC streams on the west edge, FFT outputs on the
-east, demapper decisions and credits on the north, and the register port,
-clocks, resets and scan on the south.
+The timing views are written from the function-mode constraints without their
+input drivers (``constraints/sct_views.sdc``), so your own drivers apply. Their
+arcs include the block's clock tree, so time them with propagated clocks. The
+crossings between the two clocks lie wholly inside the block, so only the
+netlist with its parasitics shows them to your timer.

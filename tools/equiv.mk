@@ -12,48 +12,78 @@ EQUIV_FINAL_LIBS = $(foreach vt,RVT LVT SLVT,$(addprefix $(FLOW_HOME)/platforms/
 	OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib)) \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib
 
-# Swap one AND2 that drives a flip-flop's D pin for an OR2
-define EQUIV_DOCTOR_AWK
-function pin_net(line) {
-  sub(/^[^(]*\(/, "", line)
-  sub(/\)[,;)]* *$$/, "", line)
-  sub(/ +$$/, "", line)
-  return line
-}
+# Turn the inverter between a register and an output port into a buffer
+# The inverter's output must reach the port through single-load buffers alone, so the port is the only point that can differ.
+EQUIV_SELFTEST_PORT := dm0_credit
 
-FNR == NR {
-  if ($$0 ~ /^ [A-Za-z]/) {
-    master = $$1
-    name = $$2
-  }
-  if (master ~ /^SDF/ && $$0 ~ /\.D\(/)
-    data[pin_net($$0)] = 1
-  if (master == "AND2x2_ASAP7_75t_R" && $$0 ~ /\.Y\(/) {
-    count++
-    gate[count] = name
-    output[count] = pin_net($$0)
-  }
-  next
-}
+define EQUIV_PLANT_PY
+import re
+import sys
 
-FNR == 1 {
-  for (i = 1; i <= count && chosen == ""; i++)
-    if (output[i] in data)
-      chosen = gate[i]
-  if (chosen == "") {
-    print "selftest: no AND2x2_ASAP7_75t_R drives a flip-flop" > "/dev/stderr"
-    exit 1
-  }
-  print "selftest: gate " chosen " changed from AND2x2 to OR2x2" > "/dev/stderr"
-}
+netlist, port, copy, planted = sys.argv[1:5]
+text = open(netlist).read()
 
-$$1 == "AND2x2_ASAP7_75t_R" && $$2 == chosen {
-  sub(/AND2x2_ASAP7_75t_R/, "OR2x2_ASAP7_75t_R")
-}
+def fail(message):
+    sys.exit("selftest: " + message)
 
-{ print }
+# Index the cells
+masters = {}
+heads = {}
+inputs = {}
+driver = {}
+load_count = {}
+for cell in re.finditer(r"^ (\w+) (\\\S+ |\S+) \((.*?)\);", text, re.M | re.S):
+    master, name = cell.group(1), cell.group(2).strip()
+    masters[name] = master
+    heads[name] = " " + master + " " + cell.group(2) + " ("
+    for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", cell.group(3)):
+        net = net.strip()
+        if pin in ("Y", "Q", "QN"):
+            driver[net] = name
+        else:
+            inputs[name, pin] = net
+            load_count[net] = load_count.get(net, 0) + 1
+
+# Walk back from the port to the inverter
+net = port
+if load_count.get(net, 0):
+    fail(port + " also feeds logic inside the block")
+while True:
+    name = driver.get(net)
+    if name is None:
+        fail("no cell drives " + net + " on the way back from " + port)
+    master = masters[name]
+    if master.startswith("INV"):
+        break
+    if not master.startswith(("BUF", "HB")):
+        fail("found " + master + " " + name + " before any inverter on the way back from " + port)
+    net = inputs[name, "A"]
+    if load_count[net] != 1:
+        fail(net + " has " + str(load_count[net]) + " loads on the way back from " + port)
+inverter = name
+
+# Walk on to the register
+net = inputs[inverter, "A"]
+while masters.get(driver.get(net), "").startswith(("BUF", "HB")):
+    net = inputs[driver[net], "A"]
+register = driver.get(net)
+if not masters.get(register, "").startswith(("SDF", "DFF")):
+    fail("the inverter " + inverter + " before " + port + " is not fed by a register")
+
+# Write the copy with the buffer
+buffer = "BUFx2_ASAP7_75t_" + masters[inverter].rsplit("_", 1)[1]
+lines = text.splitlines(keepends=True)
+hits = [index for index, line in enumerate(lines) if line.startswith(heads[inverter])]
+if len(hits) != 1:
+    fail("the line of " + inverter + " was found " + str(len(hits)) + " times")
+old_line = lines[hits[0]]
+lines[hits[0]] = old_line.replace(masters[inverter], buffer, 1)
+open(copy, "w").writelines(lines)
+open(planted, "w").write("< " + old_line + "> " + lines[hits[0]])
+print("selftest: " + inverter + " between " + register + " and port " + port + " changed from "
+      + masters[inverter] + " to " + buffer)
 endef
-export EQUIV_DOCTOR_AWK
+export EQUIV_PLANT_PY
 
 # Scan is held off, so the chain outputs are taken off both designs.
 # Tap and filler cells have no Liberty view, and only those with no pin at all are dropped from the copy.
@@ -97,20 +127,26 @@ equiv-final: $(EQUIV_FINAL_NETLIST) $(RTL_FILES)
 	echo "equivalence: exit $$status after $$SECONDS s"; \
 	exit $$status
 
-# The doctored copy must fail with exit 1, which is a difference found, not a refusal or no answer.
+# The doctored copy must fail with exit 1 at the planted port, which is a difference found, not a refusal or no answer.
+# The job adds search: moved, which starts the hunt for a difference as soon as the ladder gives up, instead of first trying the free-register proof for about 400 s.
+# That key only steers the search, and a pass still needs the Lean certificate, so the claim is the one that equiv-final makes.
 equiv-final-selftest: equiv-final
 	@rm -rf $(EQUIV_SELFTEST_DIR)
 	@mkdir -p $(EQUIV_SELFTEST_DIR)/in
 	cp -r $(EQUIV_FINAL_DIR)/in/reference.v $(EQUIV_FINAL_DIR)/in/reference.v.boxes \
 		$(EQUIV_FINAL_DIR)/in/synth_stages $(EQUIV_SELFTEST_DIR)/in/
-	cp $(EQUIV_FINAL_DIR)/job.yaml $(EQUIV_SELFTEST_DIR)/
-	awk "$$EQUIV_DOCTOR_AWK" $(EQUIV_FINAL_DIR)/in/final.v $(EQUIV_FINAL_DIR)/in/final.v > $(EQUIV_SELFTEST_DIR)/in/final.v
-	@test "$$(diff $(EQUIV_FINAL_DIR)/in/final.v $(EQUIV_SELFTEST_DIR)/in/final.v | grep -c '^<')" -eq 1 \
-		|| { echo "selftest: the doctored copy does not differ in exactly one line"; exit 1; }
+	{ cat $(EQUIV_FINAL_DIR)/job.yaml; echo "search: moved"; } > $(EQUIV_SELFTEST_DIR)/job.yaml
+	python3 -c "$$EQUIV_PLANT_PY" $(EQUIV_FINAL_DIR)/in/final.v $(EQUIV_SELFTEST_PORT) \
+		$(EQUIV_SELFTEST_DIR)/in/final.v $(EQUIV_SELFTEST_DIR)/planted.txt
+	@diff $(EQUIV_FINAL_DIR)/in/final.v $(EQUIV_SELFTEST_DIR)/in/final.v | grep '^[<>]' > $(EQUIV_SELFTEST_DIR)/diff.txt || true
+	@cmp -s $(EQUIV_SELFTEST_DIR)/diff.txt $(EQUIV_SELFTEST_DIR)/planted.txt \
+		|| { echo "selftest: the doctored copy does not differ from the netlist in the planted line alone"; exit 1; }
 	@echo "equivalence: doctored netlist against the RTL, log in $(EQUIV_SELFTEST_DIR)/equiv.log"
 	@cd $(EQUIV_SELFTEST_DIR); status=0; \
 	$(EQUIV) --config job.yaml > equiv.log 2>&1 || status=$$?; \
-	grep -E "Verdict" equiv.log || echo "selftest: the log holds no verdict"; \
+	grep -E "Verdict|Found difference" equiv.log || echo "selftest: the log holds no verdict"; \
 	echo "selftest: exit $$status after $$SECONDS s"; \
 	if [ $$status -ne 1 ]; then echo "selftest: FAIL, the doctored netlist was not found different"; exit 1; fi; \
-	echo "selftest: PASS, the doctored netlist was found different"
+	if ! grep -qF "Found difference for PO: $(EQUIV_SELFTEST_PORT) (" equiv.log; then \
+		echo "selftest: FAIL, the first difference is not at $(EQUIV_SELFTEST_PORT)"; exit 1; fi; \
+	echo "selftest: PASS, the doctored netlist was found different at $(EQUIV_SELFTEST_PORT)"

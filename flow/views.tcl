@@ -4,8 +4,9 @@ set platform [file join $::env(FLOW_HOME) platforms asap7]
 set results $::env(RESULTS)
 set corner $::env(CORNER)
 set views [file join $results views]
+set logs [file join $views log]
 set_thread_count $::env(THREADS)
-file mkdir $views
+file mkdir $views $logs
 
 # Read the Liberty of one corner
 # Each corner takes a session of its own, because a fast view written with both corners loaded keeps the slow minimum period.
@@ -26,6 +27,28 @@ read_liberty -corner $corner [file join $platform lib NLDM fakeram7_256x256.lib]
 read_db [file join $results final.odb]
 read_spef -corner $corner [file join $results final.spef]
 
+# Leave the memories out of the tree's sinks
+# The router does not count the memories as macros, so the port budget procedures would take their clock
+# pins into the mean arrival and could pick one as the reference. Sign-off leaves them out.
+proc ::views_skip_memories {args} {
+  if {[info procs ::clock_arrival::sinks] eq "" || [string match "*isBlock*" [info body ::clock_arrival::sinks]]} {
+    return
+  }
+  rename ::clock_arrival::sinks ::clock_arrival::all_sinks
+  proc ::clock_arrival::sinks {clock} {
+    set kept {}
+    dict for {corner pins} [::clock_arrival::all_sinks $clock] {
+      dict for {pin time} $pins {
+        if {![[[ord::get_db] findMaster [get_property [$pin instance] ref_name]] isBlock]} {
+          dict set kept $corner $pin $time
+        }
+      }
+    }
+    return $kept
+  }
+}
+trace add execution source leave ::views_skip_memories
+
 # Constrain function mode on the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -39,12 +62,25 @@ foreach budget [list $core_outside $cfg_outside] {
   puts "views: ports of [lindex $budget 1] count from [get_full_name [lindex $budget 3]]"
 }
 
+# Check that no port has a driving cell
+# The timing model would count a clock port's driver into every arc, and the top sets its own drivers.
+set effective [file join $logs views_$corner.sdc]
+write_sdc -no_timestamp $effective
+set handle [open $effective]
+set driven [regexp -all -line {^\s*set_driving_cell\M} [read $handle]]
+close $handle
+if {$driven} {
+  error "views: $effective holds $driven set_driving_cell lines"
+}
+puts "views: no port has a driving cell ($effective)"
+
 # Write the timing view
 set liberty [file join $views sct_$corner.lib]
 write_timing_model -corner $corner -library_name sct_$corner -cell_name sct $liberty
 puts "views: wrote $liberty"
 
 # Write the abstract
+# Every routing layer in use is obstructed over the whole die. The pins are cut out of it afterwards.
 if {[info exists ::env(ABSTRACT)]} {
   write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT)
   puts "views: wrote $::env(ABSTRACT)"

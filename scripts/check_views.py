@@ -11,13 +11,22 @@ import subprocess
 import sys
 import tempfile
 
+from handoff_lef import read_spacing
+
 CELL = "sct"
 SUPPLY_PINS = {"VDD": "POWER", "VSS": "GROUND"}
 SUPPLY_LAYER = "M7"
+SUPPLY_ABOVE = ["V7", "M8", "M9"]
+TECH_LEF = "asap7_tech_1x_201209.lef"
+VIEWS = {"gds": "sct.gds", "lef": "sct.lef", "liberty_ss": "sct_slow.lib", "liberty_ff": "sct_fast.lib",
+         "netlist": "sct.v", "spef": "sct.spef", "sdc_func": "sct_func.sdc", "sdc_shift": "sct_shift.sdc"}
+BUDGET_WORDS = re.compile(r"at_mean_arrival|mean_clock_arrival|reference_pin|/opt/signoff|^\s*source\b")
 CREDIT_OUTPUTS = ["dm0_credit", "dm1_credit"]
 KIT_BUFFER = "BUFx2_ASAP7_75t_R"
-CLOCKS = {"core_clk": 714, "cfg_clk": 5000}
-OUTPUT_LOAD = 4
+CLOCKS = ["core_clk", "cfg_clk"]
+# Bound the views' slack to 15 ps of sign-off's. The views and their port delays carry the final routes' own
+# extraction and sign-off its own, and the two differ by up to 14 ps at the FFT outputs at SS.
+ARC_RESIDUAL = 15
 STA_TIMEOUT = 600
 
 # Kit Liberty of each corner
@@ -124,9 +133,11 @@ def compare_bits(name, expected, found, what):
 
 
 def read_lef(path):
-    macro = {"name": None, "class": None, "size": None, "pins": {}}
+    macro = {"name": None, "class": None, "size": None, "pins": {}, "obs": {}}
     pin = None
     in_port = False
+    in_obs = False
+    layer = None
     with open(path) as lef:
         for line in lef:
             words = line.replace(";", " ").split()
@@ -140,26 +151,52 @@ def read_lef(path):
             elif macro["name"] is None:
                 continue
             elif key == "PIN":
-                pin = {"direction": None, "use": None, "layers": set()}
+                pin = {"direction": None, "use": None, "layers": set(), "shapes": []}
                 macro["pins"][words[1]] = pin
+            elif key == "OBS":
+                in_obs = True
             elif pin is not None and key == "DIRECTION":
                 pin["direction"] = words[1].lower()
             elif pin is not None and key == "USE":
                 pin["use"] = words[1]
             elif pin is not None and key == "PORT":
                 in_port = True
-            elif pin is not None and in_port and key == "LAYER":
-                pin["layers"].add(words[1])
-            elif pin is not None and key == "END":
-                if in_port and len(words) == 1:
+            elif key == "LAYER":
+                layer = words[1]
+                if pin is not None and in_port:
+                    pin["layers"].add(layer)
+            elif key == "RECT":
+                box = tuple(float(value) for value in words[1:5])
+                if in_obs:
+                    macro["obs"].setdefault(layer, []).append(box)
+                elif pin is not None and in_port:
+                    pin["shapes"].append((layer, box))
+            elif key == "END":
+                if in_obs and len(words) == 1:
+                    in_obs = False
+                elif pin is not None and in_port and len(words) == 1:
                     in_port = False
-                elif len(words) > 1:
+                elif pin is not None and len(words) > 1:
                     pin = None
-            elif pin is None and key == "CLASS":
+            elif pin is None and not in_obs and key == "CLASS":
                 macro["class"] = words[1]
-            elif pin is None and key == "SIZE":
+            elif pin is None and not in_obs and key == "SIZE":
                 macro["size"] = (float(words[1]), float(words[3]))
     return macro
+
+
+def overlaps(first, second):
+    return min(first[2], second[2]) - max(first[0], second[0]) > 1e-6 and \
+        min(first[3], second[3]) - max(first[1], second[1]) > 1e-6
+
+
+def grown(box, margin, size):
+    return (max(box[0] - margin, 0.0), max(box[1] - margin, 0.0),
+            min(box[2] + margin, size[0]), min(box[3] + margin, size[1]))
+
+
+def on_edge(box, size):
+    return box[0] <= 1e-6 or box[1] <= 1e-6 or box[2] >= size[0] - 1e-6 or box[3] >= size[1] - 1e-6
 
 
 def read_die(path):
@@ -180,7 +217,7 @@ def read_die(path):
     raise ValueError(f"{path} has no DIEAREA")
 
 
-def check_lef(path, bits, die):
+def check_lef(path, bits, die, spacing):
     progress(f"reading {path}")
     macro = read_lef(path)
     report("lef_macro", macro["name"] == CELL and macro["class"] == "BLOCK",
@@ -189,10 +226,33 @@ def check_lef(path, bits, die):
     report("lef_size", size is not None and all(abs(a - b) < 0.0005 for a, b in zip(size, die)),
            f"{size[0]:.3f} x {size[1]:.3f} um against a die of {die[0]:.3f} x {die[1]:.3f} um"
            if size else "no SIZE")
+    if size is None:
+        return
     signals = {name: pin["direction"] for name, pin in macro["pins"].items() if name not in SUPPLY_PINS}
     compare_bits("lef_pins", bits, signals, "signal pins")
     unshaped = sorted(name for name, pin in macro["pins"].items() if not pin["layers"])
     report("lef_shapes", not unshaped, f"pins without a shape: {', '.join(unshaped[:8]) or 'none'}")
+
+    # Signal pins reachable from outside
+    # A pin counts if one of its shapes lies on the die's edge with no obstruction of its layer within the layer's spacing.
+    buried = []
+    for name in sorted(set(signals) & set(bits)):
+        reachable = False
+        for layer, box in macro["pins"][name]["shapes"]:
+            if layer not in spacing:
+                continue
+            clearance = grown(box, spacing[layer], size)
+            if on_edge(box, size) and not any(overlaps(clearance, obs) for obs in macro["obs"].get(layer, [])):
+                reachable = True
+                break
+        if not reachable:
+            buried.append(name)
+    layers = sorted({layer for name in signals for layer, _ in macro["pins"][name]["shapes"]})
+    report("lef_access", not buried,
+           f"{len(signals) - len(buried)} of {len(signals)} signal pins on the edge and clear of obstructions "
+           f"on {', '.join(layers)}" + (f"; buried: {', '.join(buried[:8])}" if buried else ""))
+
+    # Supply pins as straps across the die
     for name, use in SUPPLY_PINS.items():
         pin = macro["pins"].get(name)
         if pin is None:
@@ -200,6 +260,20 @@ def check_lef(path, bits, die):
             continue
         report("lef_supply", pin["use"] == use and pin["layers"] == {SUPPLY_LAYER},
                f"{name} is used as {pin['use']} on {', '.join(sorted(pin['layers'])) or 'no layer'}")
+        straps = sorted((box for layer, box in pin["shapes"] if layer == SUPPLY_LAYER
+                         and box[1] <= 1e-6 and box[3] >= size[1] - 1e-6), key=lambda box: box[0])
+        if not straps:
+            report("lef_supply", False, f"{name} has no {SUPPLY_LAYER} strap across the die")
+            continue
+        widths = sorted({round(box[2] - box[0], 4) for box in straps})
+        centres = [(box[0] + box[2]) / 2 for box in straps]
+        pitches = sorted({round(right - left, 4) for left, right in zip(centres, centres[1:])})
+        covered = [box for box in straps if any(overlaps(box, obs) for layer in [SUPPLY_LAYER] + SUPPLY_ABOVE
+                                                for obs in macro["obs"].get(layer, []))]
+        report("lef_supply", len(widths) == 1 and len(pitches) <= 1 and not covered,
+               f"{name}: {len(straps)} straps on {SUPPLY_LAYER} across the die, {'/'.join(map(str, widths))} um wide, "
+               f"every {'/'.join(map(str, pitches)) or '-'} um from x = {centres[0]:.3f} um, "
+               f"{len(covered)} under an obstruction on {SUPPLY_LAYER} or above")
 
 
 def read_netlist_ports(path):
@@ -226,30 +300,132 @@ def read_netlist_ports(path):
     return bits
 
 
-def check_manifest(folder):
-    path = os.path.join(folder, "manifest.txt")
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as data:
+        for block in iter(lambda: data.read(1 << 22), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def check_manifest(folder, run, layout_sum):
+    path = os.path.join(folder, "MANIFEST")
     if not os.path.isfile(path):
         report("manifest", False, f"{path} is missing")
         return
     progress(f"reading {path}")
-    rows = 0
+    listed = {}
+    stated_sum = None
     with open(path) as manifest:
         for line in manifest:
+            match = re.match(r"# Layout: .* SHA-256 ([0-9a-f]{64})$", line.strip())
+            if match:
+                stated_sum = match.group(1)
             words = line.split()
             if not words or line.startswith("#") or words[0] == "view":
                 continue
-            rows += 1
-            view, name, digest = words[:3]
-            file_path = os.path.join(folder, name)
-            if not os.path.isfile(file_path) or os.path.getsize(file_path) == 0:
-                report("manifest", False, f"{view} view {name} is missing or empty")
+            if len(words) < 4:
+                report("manifest", False, f"cannot read the line '{line.strip()}'")
                 continue
-            sha = hashlib.sha256()
-            with open(file_path, "rb") as data:
-                for block in iter(lambda: data.read(1 << 22), b""):
-                    sha.update(block)
-            report("manifest", sha.hexdigest() == digest, f"{view} view {name} matches its checksum")
-    report("manifest", rows > 0, f"{rows} views listed")
+            listed[words[0]] = words[1:4]
+    report("manifest", stated_sum == layout_sum,
+           f"layout's final netlist SHA-256 {layout_sum[:12]}..., manifest gives {(stated_sum or 'none')[:12]}...")
+    for view, name in VIEWS.items():
+        if view not in listed:
+            report("manifest", False, f"no {view} view listed")
+            continue
+        listed_name, digest, listed_run = listed[view]
+        file_path = os.path.join(folder, listed_name)
+        if listed_name != name or not os.path.isfile(file_path) or os.path.getsize(file_path) == 0:
+            report("manifest", False, f"{view} view {listed_name} is missing, empty or not {name}")
+            continue
+        report("manifest", sha256(file_path) == digest and listed_run == run,
+               f"{view} view {name} of run {listed_run} matches its checksum")
+
+
+def check_handoff_sdc(path, layout_sum):
+    """Hand-off constraints that stand alone, with every port delay a number at each corner."""
+    name = f"handoff_sdc_{os.path.basename(path)}"
+    if not os.path.isfile(path):
+        report(name, False, f"{path} is missing")
+        return
+    progress(f"reading {path}")
+    with open(path) as sdc:
+        lines = sdc.read().splitlines()
+    header = lines[:3]
+    report(name, len(header) == 3 and header[0].startswith("# Generated by scripts/handoff_sdc.py")
+           and f"SHA-256 {layout_sum}" in header[1] and "SS" in header[2] and "FF" in header[2],
+           "first lines name the generator, the layout's final netlist SHA-256 and the corners")
+    sourced = [line.strip() for line in lines if BUDGET_WORDS.search(line.split("#", 1)[0])]
+    report(name, not sourced, f"needs no port budget procedures{': ' + sourced[0] if sourced else ''}")
+    corner = None
+    delays = {}
+    numeric = re.compile(r"\s*set_(input|output)_delay -clock \S+ -(max|min) -?[0-9]+(\.[0-9]+)? \S.*")
+    bad = []
+    for line in lines:
+        match = re.match(r'if \{\$sct_corner eq "(\w+)"\} \{', line)
+        if match:
+            corner = match.group(1)
+            delays[corner] = 0
+        elif line == "}":
+            corner = None
+        elif re.match(r"\s*set_(input|output)_delay\b", line):
+            if corner is None or not numeric.fullmatch(line):
+                bad.append(line.strip())
+            else:
+                delays[corner] += 1
+    report(name, sorted(delays) == ["FF", "SS"] and len(set(delays.values())) == 1 and min(delays.values()) > 0
+           and not bad, f"port delays as numbers: {', '.join(f'{key} {value}' for key, value in sorted(delays.items()))}"
+           + (f"; not a number at a corner: {bad[0]}" if bad else ""))
+    top = [line for line in lines if line.startswith("#   set_max_delay") or line.startswith("#   set_false_path")]
+    report(name, any("rst_n" in line for line in top) and any("get_clocks" in line for line in top),
+           f"{len(top)} exceptions stated for the top")
+    named = set()
+    for line in lines:
+        match = re.fullmatch(r"#\s+(SS|FF)\s+(\S+)\s+\S+/CLK\s+early\s+[0-9.]+ ps, late\s+[0-9.]+ ps", line)
+        if match:
+            named.add((match.group(1), match.group(2)))
+    wanted = {(corner, clock) for corner in CORNER_TAGS.values() for clock in CLOCKS}
+    report(name, named == wanted, f"reference register and arrivals named for {len(named & wanted)} of "
+           f"{len(wanted)} clocks and corners" + (f"; missing {sorted(wanted - named)}" if wanted - named else ""))
+
+
+def check_arcs(path):
+    """Arcs table with every interface at both corners, and the views' slack within the bound of sign-off's."""
+    progress(f"reading {path}")
+    try:
+        with open(path) as table:
+            lines = table.read().splitlines()
+    except OSError as error:
+        report("arcs", False, f"cannot read {path}: {error.strerror}")
+        return
+    header = None
+    rows = []
+    for line in lines:
+        if line.startswith("Interface"):
+            header = re.split(r"\s{2,}", line.strip())
+        elif header and not line.strip():
+            break
+        elif header and not line.startswith("#"):
+            rows.append(dict(zip(header, re.split(r"\s{2,}", line.strip()))))
+    if header is None or "Residual" not in header or not rows:
+        report("arcs", False, f"{path} holds no table with a Residual column")
+        return
+    # Residual is the views' slack less sign-off's, or less sta's where the table had no sign-off folder
+    against = "Slack sign-off" if all(row.get("Slack sign-off", "-") != "-" for row in rows) else "Slack sta"
+    try:
+        misread = [row["Port"] for row in rows
+                   if abs(float(row["Slack views"]) - float(row[against]) - float(row["Residual"])) > 0.15]
+        worst = max(rows, key=lambda row: abs(float(row["Residual"])))
+    except (KeyError, ValueError) as error:
+        report("arcs", False, f"{path} has a row without a number in a slack or Residual column: {error}")
+        return
+    corners = {(row["Interface"], row["Check"], row["Corner"]) for row in rows}
+    report("arcs", len(corners) == len(rows) and len({row["Corner"] for row in rows}) == 2 and not misread
+           and abs(float(worst["Residual"])) <= ARC_RESIDUAL,
+           f"{len(rows)} rows, largest residual {worst['Residual']} ps ({worst['Port']} {worst['Check']} "
+           f"{worst['Corner']}) against {ARC_RESIDUAL} ps, each the views' slack less {against}"
+           + (f"; Residual is not Slack views less {against} at {', '.join(misread[:4])}" if misread else ""))
 
 
 def write_wrapper(path, ports):
@@ -291,16 +467,13 @@ proc views_run {} {
     puts "views_sta: port [get_name $port] [get_property $port direction] [$port is_bus]"
   }
 
-  # Link the block with the kit's buffers
+  # Link the block with the kit's buffers, and constrain it as the hand-off constraints say
   read_verilog $::wrapper
   link_design views_top
-  foreach {clock period} {@CLOCKS@} {
-    create_clock -name $clock -period $period [get_ports $clock]
-  }
+  set ::sct_corner $::corner
+  uplevel #0 [list source $::constraints]
   set_propagated_clock [all_clocks]
-  set_load @LOAD@ [all_outputs]
   foreach output {@CREDITS@} {
-    set_output_delay 0 -clock core_clk [get_ports $output]
     set pin [get_pins block/$output]
     foreach side {max min} {
       set found 0
@@ -327,21 +500,22 @@ puts "views_sta: done"
 """
 
 
-def run_sta(corner, view, platform, wrapper, folder):
+def run_sta(corner, view, constraints, platform, wrapper, folder):
     tag = CORNER_TAGS[corner]
     kit = [os.path.join(platform, "lib", "NLDM", "asap7sc7p5t_" + group.format(vt=vt, tag=tag))
            for vt in ("RVT", "LVT", "SLVT") for group in KIT_GROUPS]
-    missing = [path for path in kit + [view] if not os.path.isfile(path)]
+    kit.append(os.path.join(platform, "lib", "NLDM", "fakeram7_256x256.lib"))
+    missing = [path for path in kit + [view, constraints] if not os.path.isfile(path)]
     if missing:
         return None, f"missing {', '.join(missing)}"
     script = os.path.join(folder, f"read_{corner}.tcl")
-    clocks = " ".join(f"{name} {period}" for name, period in CLOCKS.items())
     with open(script, "w") as handle:
         handle.write(f"set kit_libraries {{{' '.join(kit)}}}\n")
         handle.write(f"set view {{{os.path.abspath(view)}}}\n")
         handle.write(f"set wrapper {{{wrapper}}}\n")
-        handle.write(STA_SCRIPT.replace("@CELL@", CELL).replace("@CLOCKS@", clocks)
-                     .replace("@LOAD@", str(OUTPUT_LOAD)).replace("@CREDITS@", " ".join(CREDIT_OUTPUTS)))
+        handle.write(f"set constraints {{{os.path.abspath(constraints)}}}\n")
+        handle.write(f"set corner {tag}\n")
+        handle.write(STA_SCRIPT.replace("@CELL@", CELL).replace("@CREDITS@", " ".join(CREDIT_OUTPUTS)))
     try:
         result = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", script], capture_output=True,
                                 text=True, timeout=STA_TIMEOUT)
@@ -359,7 +533,8 @@ def run_sta(corner, view, platform, wrapper, folder):
         tail = [line for line in output.splitlines()
                 if re.search(r"\berror\b", line, re.I) and not line.startswith("views_sta: ")][:3]
         return None, "; ".join([detail] + tail)
-    warnings = [line for line in output.splitlines() if "Warning" in line and os.path.basename(view) in line]
+    warnings = [line for line in output.splitlines() if "Warning" in line and
+                (os.path.basename(view) in line or os.path.basename(constraints) in line)]
     if warnings:
         return None, f"{len(warnings)} warnings on the view, first: {warnings[0]}"
     readback = {"library": None, "ports": {}, "clock_to_output": {}}
@@ -401,6 +576,10 @@ def main():
     parser.add_argument("--lef", help="abstract, instead of the one in --views")
     parser.add_argument("--slow", help="slow timing view, instead of the one in --views")
     parser.add_argument("--fast", help="fast timing view, instead of the one in --views")
+    parser.add_argument("--func-sdc", help="function mode hand-off constraints, instead of the one in --views")
+    parser.add_argument("--arcs", help="arcs table, instead of the one in --views")
+    parser.add_argument("--run", required=True, help="name of the layout run that the views must come from")
+    parser.add_argument("--layout-netlist", required=True, help="final netlist of the layout")
     args = parser.parse_args()
 
     # Ports of the RTL
@@ -414,7 +593,11 @@ def main():
     report("rtl_ports", bool(ports), f"{len(ports)} ports, {len(bits)} bits")
 
     # Manifest and copies
-    check_manifest(args.views)
+    if not os.path.isfile(args.layout_netlist):
+        report("layout", False, f"{args.layout_netlist} is missing")
+        return 1
+    layout_sum = sha256(args.layout_netlist)
+    check_manifest(args.views, args.run, layout_sum)
     netlist = os.path.join(args.views, f"{CELL}.v")
     if os.path.isfile(netlist):
         progress(f"reading {netlist}")
@@ -424,10 +607,18 @@ def main():
 
     # Abstract
     lef = args.lef or os.path.join(args.views, f"{CELL}.lef")
+    tech = os.path.join(args.platform, "lef", TECH_LEF)
     try:
-        check_lef(lef, bits, read_die(args.def_file))
+        spacing = read_spacing(tech)
+        check_lef(lef, bits, read_die(args.def_file), spacing)
     except (OSError, ValueError, IndexError) as error:
         report("lef", False, str(error))
+
+    # Hand-off constraints and the arcs against sign-off
+    func_sdc = args.func_sdc or os.path.join(args.views, VIEWS["sdc_func"])
+    check_handoff_sdc(func_sdc, layout_sum)
+    check_handoff_sdc(os.path.join(args.views, VIEWS["sdc_shift"]), layout_sum)
+    check_arcs(args.arcs or os.path.join(args.views, "arcs.txt"))
 
     # Timing views read back with the kit
     clock_to_output = {}
@@ -437,8 +628,8 @@ def main():
         write_wrapper(wrapper, ports)
         for corner in CORNER_TAGS:
             view = getattr(args, corner) or os.path.join(args.views, f"{CELL}_{corner}.lib")
-            progress(f"reading {view} in sta with the kit's {corner} cells")
-            readback, problem = run_sta(corner, view, args.platform, wrapper, folder)
+            progress(f"reading {view} in sta with the kit's {corner} cells and {func_sdc}")
+            readback, problem = run_sta(corner, view, func_sdc, args.platform, wrapper, folder)
             report(f"liberty_{corner}_read", readback is not None, problem or f"{view} linked with {KIT_BUFFER}")
             if readback is None:
                 continue

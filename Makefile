@@ -63,7 +63,7 @@ check_power_sources: $(RESULTS)/final.odb
 # Slack and electrical limits on the final layout
 # The routing and ECO stages already stop on any router violation.
 routed_signoff: $(RESULTS)/final.odb
-	signoff run signoff/sct.toml --only slack,electrical --out build/signoff/routed
+	signoff run signoff/sct.toml --only slack,electrical -j 6 --out build/signoff/routed
 
 # Whole sign-off on a layout rebuilt to GDS, then the project's own checks
 # Every own check runs even where sign-off or another check fails, and any failure fails the target.

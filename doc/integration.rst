@@ -10,9 +10,12 @@ at the top. The ports and registers themselves are specified in the Interface
 specification.
 
 Each figure names the run that measured it, with the run names of the Runs
-document. Geometry and clock tree are those of the layout of ``route-4``, and
-the sign-off figures those of ``signoff-5``, the whole sign-off run on that
-layout, which ended in SIGNOFF PASS.
+document. The delivered layout is ``route-5``. It has the synthesis,
+floorplan, placement and pins of ``route-4`` and a rebuilt clock tree. Its
+timing figures come from ``signoff-6a``, a partial sign-off run on
+``route-5``. The power, the static IR drop and the spread of the port
+registers are those of ``signoff-5``, the whole sign-off run on ``route-4``,
+which ended in SIGNOFF PASS.
 
 Outline and pins
 ----------------
@@ -39,8 +42,8 @@ register port, which is why the north and south pins all stand east of x =
                      south, M5: clocks, resets, scan, cfg_*  (x 313.64 to 372.25)
 
 Every signal pin is a 0.024 x 0.24 um shape at the die edge, on the layer's
-48 nm track grid. Positions are from the final DEF of ``route-4``, in um from
-the south-west corner.
+48 nm track grid. Positions are from the final DEF of ``route-5`` (the same
+as in ``route-4``), in um from the south-west corner.
 
 ====== ===== ============================================ ================= =======
 Edge   Layer Ports, in order along the edge               Span              Pitch
@@ -93,9 +96,10 @@ the final DEF). Keep your straps at least that dense over the block, because a
 sparser grid feeds fewer points and the block's drop rises.
 
 The requirements allow a static drop of 2% of the supply per rail, divided
-between the levels because their drops add. The analysis of ``signoff-5``
-held every feed point at an ideal supply and took the power of the workload
-run at the typical corner (0.70 V).
+between the levels because their drops add. Power and drop were analysed in
+``signoff-5`` on ``route-4``, whose grid and supply pins ``route-5`` shares,
+with every feed point at an ideal supply and the power of the workload run at
+the typical corner (0.70 V).
 
 ============================== =========================== =============
 Figure                         Value                       Run
@@ -116,49 +120,54 @@ Clocks
 
 Both clock pins are on the south edge, and each tree starts right there. The
 late arrival of the rising edge at the block's sinks, counted from the clock
-pin, was measured on the final layout of ``route-4`` by ``flow/measure.tcl``
+pin, was measured on the final layout of ``route-5`` by ``flow/measure.tcl``
 (in ps). The same trees serve shift mode.
 
 ========== ====== ============= ========== ============= ==========
 Clock      Corner Earliest sink Earliest   Mean of all   Latest
                                 register   sinks         register
 ========== ====== ============= ========== ============= ==========
-core_clk   SS     232.5 (macro) 285.8      318.2         345.2
-core_clk   FF     156.4 (macro) 182.7      214.1         240.5
-cfg_clk    SS     68.1          68.1       68.8          69.4
-cfg_clk    FF     40.1          40.1       40.8          42.1
+core_clk   SS     181.2 (macro) 279.4      296.5         311.9
+core_clk   FF     128.8 (macro) 179.2      197.9         212.1
+cfg_clk    SS     68.1          68.1       68.7          69.3
+cfg_clk    FF     40.1          40.1       40.7          42.0
 ========== ====== ============= ========== ============= ==========
 
 ``core_clk`` reaches 15,215 registers and 16 macros, ``cfg_clk`` 83 registers.
-The register skew of ``core_clk`` is 59.4 ps at SS and 57.8 ps at FF
-(``route-4``).
+The register skew of ``core_clk`` is 32.5 ps at SS and 32.9 ps at FF
+(``route-5``).
 
-The port budgets below count from the mean clock arrival at the registers.
-The sign-off command takes each register's arrival midway between early and
-late, which is why its mean lies below the late arrivals above.
+The port budgets count from the register nearest the mean clock arrival, which
+sign-off picks at each corner. The sign-off command takes each register's
+arrival midway between early and late, which is why its mean lies below the
+late arrivals above. Means and reference registers are those of ``signoff-6a``.
 
-========== ========== ========== ========== =============
-Clock      SS         TT         FF         Run
-========== ========== ========== ========== =============
-core_clk   301.8 ps   238.0 ps   204.9 ps   ``signoff-5``
-cfg_clk    64.8 ps    47.5 ps    38.6 ps    ``signoff-5``
-========== ========== ========== ========== =============
+========== ====== ============ ===========================================
+Clock      Corner Mean arrival Reference register
+========== ====== ============ ===========================================
+core_clk   SS     279.6 ps     ``u_replay.replay_ratio[23]``
+core_clk   TT     219.6 ps     ``g_chain[0].u_window.lane_taps_i[24]``
+core_clk   FF     188.6 ps     ``g_chain[0].u_window.lane_mu[6]``
+cfg_clk    SS     65.1 ps      ``u_cfg_port.wdata_held[2]``
+cfg_clk    TT     47.7 ps      ``u_cfg_port.cfg_rdata[26]``
+cfg_clk    FF     38.7 ps      ``u_cfg_port.cfg_rdata[26]``
+========== ====== ============ ===========================================
 
 Balance your tree so that the registers that exchange data with the block see
 the edge when the block's registers do on average. In other words, give the
-block's clock pin an insertion delay of 302 ps at SS and 205 ps at FF for
+block's clock pin an insertion delay of 280 ps at SS and 189 ps at FF for
 ``core_clk``, and 65 ps and 39 ps for ``cfg_clk``. An error in this balance
-moves straight into one side of every port budget. The 294 port registers of
-``core_clk`` lie within 30.6 ps of the mean at SS and 29.9 ps at FF, and the
-75 of ``cfg_clk`` within 1.4 ps (``signoff-5``). That spread is already inside
-the block's share.
+moves straight into one side of every port budget. On ``route-4`` the 294
+port registers of ``core_clk`` lay within 30.6 ps of the mean at SS and
+29.9 ps at FF, and the 75 of ``cfg_clk`` within 1.4 ps (``signoff-5``). That
+spread is already inside the block's share.
 
 Do not balance against the earliest sink. The earliest ``core_clk`` sinks are
 the replay buffer macros, which the tree clocks early on purpose, because the
 macro read is the longest path into the read gather. They lead the earliest
-register by 53.3 ps at SS and 26.3 ps at FF, and the latest macro is still
-14.7 ps (SS) and 18.2 ps (FF) ahead of the latest register (``route-4``). No
-macro pin is on a port path.
+register by 98.2 ps at SS and 50.4 ps at FF, and the latest macro is still 39.2
+ps (SS) and 24.0 ps (FF) ahead of the latest register (``route-5``). No macro
+pin is on a port path.
 
 Port budgets
 ------------
@@ -169,22 +178,22 @@ straight from a flip-flop. The share of the period outside the block is set in
 nearest the mean clock arrival, with a minimum of 0 in every case. Inside is
 what is left of the period after that share and the 21 ps setup uncertainty,
 for the path between the pin and its first or last register. The slacks are the
-worst of each group at ``signoff-5`` (setup at SS, hold at FF).
+worst of each group at ``signoff-6a`` (setup at SS, hold at FF).
 
 ================== ======= ======== ======== ======== ========= ====================
 Ports              Dir     Outside  Outside  Inside   Setup SS  Hold FF
                            share    (ps)     (ps)     (ps)      (ps)
 ================== ======= ======== ======== ======== ========= ====================
-``adcN_*``         in      45%      321.3    371.7    +121.5    +9.3
-``fftN_ready``     in      40%      285.6    407.4    +62.8     +41.6
-``fftN_*``         out     40%      285.6    407.4    +40.5     +72.2
-``dmN_*``          in      65%      464.1    228.9    +41.2     +7.3
-``dmN_credit``     out     65%      464.1    228.9    +26.9     +59.5
-``cfg_*``          in      50%      2,500    2,479    +2,330.6  +15.2
-``cfg_ack``,       out     50%      2,500    2,479    +2,234.9  +68.0
+``adcN_*``         in      45%      321.3    371.7    +101.3    +21.8
+``fftN_ready``     in      40%      285.6    407.4    +43.1     +25.3
+``fftN_*``         out     40%      285.6    407.4    +134.5    +56.4
+``dmN_*``          in      65%      464.1    228.9    +2.7      +19.5
+``dmN_credit``     out     65%      464.1    228.9    +93.6     +35.2
+``cfg_*``          in      50%      2,500    2,479    +2,334.1  +15.2
+``cfg_ack``,       out     50%      2,500    2,479    +2,205.6  +67.2
 ``cfg_rdata``
-``scan_in``        in      50%      357.0    336.0    +90.7     +5.0
-``scan_out``       out     50%      357.0    336.0    +24.8     +57.6
+``scan_in``        in      50%      357.0    336.0    +38.1     +17.7
+``scan_out``       out     50%      357.0    336.0    +74.4     +36.8
 ================== ======= ======== ======== ======== ========= ====================
 
 The scan rows are those of function mode and give the ``core_clk`` chains 0 to
@@ -196,10 +205,11 @@ straight from the output FIFO's flip-flops, the credit flip-flop and the
 register port's acknowledge and read data flip-flops.
 
 Because every minimum delay is 0, an input must not change before the block's
-mean clock arrival, and the hold margin at the decision and ADC pins is less
-than 10 ps at FF. Fix hold on your side of these ports. Sign-off drives every
-input with ``BUFx4_ASAP7_75t_R`` and loads every output with 4 fF, so a weaker
-driver or a heavier load needs its own timing.
+mean clock arrival, and the hold margin at the input pins is 15 to 25 ps at
+FF. Fix hold on your side of these ports. The decision inputs have only 2.7 ps
+of setup slack at SS, so keep to their share. Sign-off drives every input with
+``BUFx4_ASAP7_75t_R`` and loads every output with 4 fF, so a weaker driver or a
+heavier load needs its own timing.
 
 Resets
 ------
@@ -292,8 +302,8 @@ Scan
 
 ``scan_en`` high shifts every chain and opens every clock gate. In function
 mode it must be low. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The
-chains were stitched in ``route-2``, whose placement ``route-4`` keeps, and
-the scan shift check passed on ``route-4``.
+chains were stitched in ``route-2``, whose placement ``route-4`` and
+``route-5`` keep, and the scan shift check passed on ``route-4``.
 
 ======== ============ ======================== ==================================
 Chains   Clock        Flip-flops               Shift
@@ -306,8 +316,8 @@ The chains hold 15,275 flip-flops in all. The 23 asynchronous flip-flops of
 the reset synchronizers are in no chain (``scan-shift-1``). Shift runs at 100
 MHz, a 10 ns period on both clocks (``constraints/sct_shift.sdc``), with
 ``scan_en`` held high and the same port shares as function mode, so
-``scan_in`` and ``scan_out`` have 5 ns outside. Shift mode met setup with 3.28
-ns of slack at SS and hold with 5.0 ps at FF (``signoff-5``). Sign-off holds
+``scan_in`` and ``scan_out`` have 5 ns outside. Shift mode met setup with 3.25
+ns of slack at SS and hold with 9.0 ps at FF (``signoff-6a``). Sign-off holds
 ``scan_en`` constant in each mode, so its own switching between shift and
 capture is not timed.
 
@@ -332,26 +342,39 @@ clocks, parasitics from the final routes and the block's own constraints:
 * From ``core_rst_n`` a maximum delay of one ``core_clk`` period, and from
   ``cfg_rst_n`` one ``cfg_clk`` period (5 ns), with ``-ignore_clock_latency``
   and no hold check. Each pin reaches only its own synchronizer. The
-  ``core_rst_n`` path inside the block takes 411 ps at SS, with 302.4 ps of
-  slack (``signoff-5``).
-* The port budgets of the section above, against the mean clock arrival.
+  ``core_rst_n`` path inside the block takes 390 ps at SS, with 324.2 ps of
+  slack (``signoff-6a``).
+* The port budgets of the section above, against the register nearest the
+  mean clock arrival.
 
-``constraints/sct_func.sdc`` and ``constraints/sct_shift.sdc`` hold these
-lines. If your top has other paths between the same two clocks, limit the
-crossing and reset exceptions to the block's instance. Both files find the
-register nearest the mean clock arrival with the sign-off command's port budget
-procedures (``/opt/signoff/sdc.tcl``), which your timing session must be able
-to read.
+``constraints/sct_func.sdc`` and ``constraints/sct_shift.sdc`` hold these lines
+and find the reference registers with the sign-off command's procedures. If
+your top has other paths between the same two clocks, limit the crossing and
+reset exceptions to the block's instance.
+
+The hand-off constraints ``sct_func.sdc`` and ``sct_shift.sdc`` beside the
+views hold the block's clocks, case analysis, drivers, loads, derates and
+exceptions, with every port delay written as a number. They need none of the
+sign-off command's procedures. Set ``sct_corner`` to SS or FF before you
+read one. Sign-off counts each port budget from the register of the port's
+clock that is nearest the mean clock arrival, and takes that register's late
+arrival for maximum delays and its early arrival for minimum delays. The
+hand-off files do the same with numbers, and each file's header names the
+register and its arrivals. On ``route-4`` the views differed from sign-off
+(``signoff-5``) by at most 7.5 ps, except at the FFT outputs. There they read
+setup up to 13.9 ps worse and hold up to 13.7 ps better at SS, and 8.9 and
+7.9 ps at FF. Keep 14 ps of extra hold margin at the FFT output pins at SS and
+8 ps at FF when you time the block by its views.
 
 Hand-off views
 --------------
 
 ``make views`` collects the hand-off views of the final layout in
-``build/sct/views``. ``manifest.txt`` there lists each view with its source
+``build/sct/views``. ``MANIFEST`` there lists each view with its run, source
 and SHA-256 checksum, and ``make check_views`` reads the views back against
 the RTL ports and the final DEF. Before you use a set of views, check that the
-netlist's checksum in its manifest is that of the layout you integrate
-(``route-4``: ``934962c7a6fc...``).
+netlist's checksum in its ``MANIFEST`` is that of the layout you integrate
+(``route-5``: ``1fff5c5386c9...``).
 
 =================== ================= ================================================
 View                File              Carries
@@ -360,18 +383,24 @@ Layout              ``sct.gds``       the final layout merged with the standard 
                                       layouts. The SRAM macros stay black boxes,
                                       so their layouts are merged at the top.
 Abstract            ``sct.lef``       the outline, the signal and supply pins, and
-                                      obstructions over the layers that the block uses
+                                      obstructions over the layers that the block
+                                      uses, cut open at the pins and M7 straps
 Timing, slow        ``sct_slow.lib``  a timing model at SS in function mode, from the
                                       final database and parasitics
 Timing, fast        ``sct_fast.lib``  the same at FF
 Netlist             ``sct.v``         the final netlist
 Parasitics          ``sct.spef``      the extraction of the final routes
-Constraints         ``sct_func.sdc``, the block's constraints in function and scan
-                    ``sct_shift.sdc`` shift mode
+Constraints         ``sct_func.sdc``, the hand-off constraints of function and scan
+                    ``sct_shift.sdc`` shift mode, at SS and FF
+Arcs                ``arcs.txt``      each interface's worst slack by the views beside
+                                      sign-off's
 =================== ================= ================================================
 
 The timing views are written from the function-mode constraints without their
 input drivers (``constraints/sct_views.sdc``), so your own drivers apply. Their
 arcs include the block's clock tree, so time them with propagated clocks. The
 crossings between the two clocks lie wholly inside the block, so only the
-netlist with its parasitics shows them to your timer.
+netlist with its parasitics shows them to your timer. The views hold none of
+the block's exceptions, so apply the crossing and reset bounds above at your
+top. A reset port's setup arc counts from the clock pin, so the views read it
+better than sign-off by the latency that ``arcs.txt`` gives.

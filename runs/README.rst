@@ -15,12 +15,16 @@ place-1 placement      -7.2     -0.010   not run not run  not run 59,714
 route-1 routed         -9.9     -0.019   +5.0    0        0       not run
 route-2 GDS            +24.6    0        +4.9    0        0       59,902
 route-3 GDS            +24.6    0        +4.9    0        0       59,904
-route-4 GDS            +24.6    0        +5.0    0        not run 59,904
+route-4 GDS            +24.6    0        +5.0    0        0       59,904
+route-5 GDS            SETUP5   0        HOLD5   0        DRC5    AREA5
 ======= ============== ======== ======== ======= ======== ======= ==========
 
 synth-1 is at LANES = 2 and every later run at LANES = 1. The area is the
 cell area plus the macros. From route-2 on, timing and DRC are the sign-off
 command's figures: worst setup at SS and worst hold (FF) in function mode.
+Those of route-4 come from signoff-5 and those of route-5 from signoff-6, the
+whole runs on each layout; those of route-2 and route-3 from signoff-1 and
+signoff-2.
 
 Records
 -------
@@ -43,7 +47,17 @@ Records
   check passed but electrical (three pins over the slew limit)
 * ``signoff-3.rst``: slack and electrical checks on route-4 at 10% and 20%
   ECO margins (signoff-3 and signoff-4)
-* ``signoff.csv``: the main figures of ``signoff-2``, written by ``signoff run
+* ``signoff-5.rst``: the first whole run to end in SIGNOFF PASS, on route-4,
+  with ``--record``
+* ``route-5.rst``: the register tree balanced (skew 59.4 to 32.9 ps), port
+  budgets from the registers in the flow, and the flow's timing and slews
+  against sign-off's
+* ``signoff-6.rst``: ``make signoff`` from a clean checkout on route-5
+* ``equiv-final-2.rst``: the equivalence self-test decided in 117 s
+* ``views-1.rst``: ``make views`` and ``make check_views`` from a clean
+  checkout on route-5, the manifest, and the views' port timing against
+  sign-off
+* ``signoff.csv``: the main figures of ``signoff-5``, written by ``signoff run
   --record`` for the record check of later whole runs
 * ``scan-shift-1.rst``: scan shift through every chain and the four-state
   check of the final netlist, each also seen to fail on a broken copy

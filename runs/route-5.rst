@@ -4,7 +4,9 @@ route-5: balanced register tree, port budgets from the registers
 route-5 rebuilds the layout from the placed database of route-4 with three
 changes to the clock tree stage, one to routing and one to the router's
 constraints. Synthesis, floorplan and placement are those of route-4. The
-sign-off figures of this layout are in ``signoff-6.rst``.
+sign-off figures of this layout are in ``signoff-6.rst``. The picture
+``route-5.png`` is the flow's ``final.png`` of this layout, reduced to 900
+pixels wide.
 
 Register skew
 -------------

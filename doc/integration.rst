@@ -13,9 +13,9 @@ Each figure names the run that measured it, with the run names of the Runs
 document. The delivered layout is ``route-5``. It has the synthesis,
 floorplan, placement and pins of ``route-4`` and a rebuilt clock tree. Its
 timing figures come from ``signoff-6a``, a partial sign-off run on
-``route-5``. The power, the static IR drop and the spread of the port
-registers are those of ``signoff-5``, the whole sign-off run on ``route-4``,
-which ended in SIGNOFF PASS.
+``route-5``, and the power, the static IR drop and the spread of the port
+registers from ``signoff-6``, the whole sign-off run on ``route-5``, which
+ended in SIGNOFF PASS.
 
 Outline and pins
 ----------------
@@ -97,18 +97,17 @@ sparser grid feeds fewer points and the block's drop rises.
 
 The requirements allow a static drop of 2% of the supply per rail, divided
 between the levels because their drops add. Power and drop were analysed in
-``signoff-5`` on ``route-4``, whose grid and supply pins ``route-5`` shares,
-with every feed point at an ideal supply and the power of the workload run at
+``signoff-6`` on ``route-5``, with every feed point at an ideal supply and the power of the workload run at
 the typical corner (0.70 V).
 
 ============================== =========================== =============
 Figure                         Value                       Run
 ============================== =========================== =============
-Block power, workload run      132.0 mW, 102.8 mW of it in ``signoff-5``
+Block power, workload run      132.3 mW, 102.8 mW of it in ``signoff-6``
                                the macros
-Static drop on VDD             4.04 mV, 0.578%             ``signoff-5``
-Static drop on VSS             4.02 mV, 0.574%             ``signoff-5``
-Left to the top's grid         1.42% per rail, about 10 mV ``signoff-5``
+Static drop on VDD             3.97 mV, 0.57%              ``signoff-6``
+Static drop on VSS             4.03 mV, 0.58%              ``signoff-6``
+Left to the top's grid         1.42% per rail, about 10 mV ``signoff-6``
                                at 0.70 V
 ============================== =========================== =============
 
@@ -157,9 +156,9 @@ Balance your tree so that the registers that exchange data with the block see
 the edge when the block's registers do on average. In other words, give the
 block's clock pin an insertion delay of 280 ps at SS and 189 ps at FF for
 ``core_clk``, and 65 ps and 39 ps for ``cfg_clk``. An error in this balance
-moves straight into one side of every port budget. On ``route-4`` the 294
-port registers of ``core_clk`` lay within 30.6 ps of the mean at SS and
-29.9 ps at FF, and the 75 of ``cfg_clk`` within 1.4 ps (``signoff-5``). That
+moves straight into one side of every port budget. On ``route-5`` the 294
+port registers of ``core_clk`` lie within 14.1 ps of the mean at SS and
+15.9 ps at FF, and the 75 of ``cfg_clk`` within 1.4 ps (``signoff-6``). That
 spread is already inside the block's share.
 
 Do not balance against the earliest sink. The earliest ``core_clk`` sinks are
@@ -360,11 +359,13 @@ read one. Sign-off counts each port budget from the register of the port's
 clock that is nearest the mean clock arrival, and takes that register's late
 arrival for maximum delays and its early arrival for minimum delays. The
 hand-off files do the same with numbers, and each file's header names the
-register and its arrivals. On ``route-4`` the views differed from sign-off
-(``signoff-5``) by at most 7.5 ps, except at the FFT outputs. There they read
-setup up to 13.9 ps worse and hold up to 13.7 ps better at SS, and 8.9 and
-7.9 ps at FF. Keep 14 ps of extra hold margin at the FFT output pins at SS and
-8 ps at FF when you time the block by its views.
+register and its arrivals. On ``route-5`` the worst port of each interface
+read by the views lies within 5.3 ps of sign-off (``views-1`` against
+``signoff-6a``), and hold up to 4.6 ps better (``adc0_i[5]`` at SS). The
+difference comes from the router's extraction, which the delivered SPEF
+carries. Keep 5 ps of extra hold margin at the block's pins when you time it
+by its views. The worst port of each interface is in ``arcs.txt``; other
+ports were not compared on ``route-5``.
 
 Hand-off views
 --------------

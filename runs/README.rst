@@ -16,7 +16,7 @@ route-1 routed         -9.9     -0.019   +5.0    0        0       not run
 route-2 GDS            +24.6    0        +4.9    0        0       59,902
 route-3 GDS            +24.6    0        +4.9    0        0       59,904
 route-4 GDS            +24.6    0        +5.0    0        0       59,904
-route-5 GDS            SETUP5   0        HOLD5   0        DRC5    AREA5
+route-5 GDS            +2.7     0        +9.0    0        0       59,860
 ======= ============== ======== ======== ======= ======== ======= ==========
 
 synth-1 is at LANES = 2 and every later run at LANES = 1. The area is the
@@ -54,6 +54,7 @@ Records
   against sign-off's
 * ``signoff-6.rst``: ``make signoff`` from a clean checkout on route-5
 * ``equiv-final-2.rst``: the equivalence self-test decided in 117 s
+* ``ci-1.rst``: ``.ci/run`` from a clean clone, 35.5 minutes, and its steps
 * ``views-1.rst``: ``make views`` and ``make check_views`` from a clean
   checkout on route-5, the manifest, and the views' port timing against
   sign-off

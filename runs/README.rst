@@ -55,6 +55,8 @@ Records
 * ``signoff-6.rst``: ``make signoff`` from a clean checkout on route-5
 * ``equiv-final-2.rst``: the equivalence self-test decided in 117 s
 * ``ci-1.rst``: ``.ci/run`` from a clean clone, 35.5 minutes, and its steps
+* ``ci-2.rst``: the same on the final commit, alone on the machine, 34.0
+  minutes
 * ``views-1.rst``: ``make views`` and ``make check_views`` from a clean
   checkout on route-5, the manifest, and the views' port timing against
   sign-off

@@ -60,8 +60,12 @@ Records
 * ``views-1.rst``: ``make views`` and ``make check_views`` from a clean
   checkout on route-5, the manifest, and the views' port timing against
   sign-off
-* ``signoff.csv``: the main figures of ``signoff-5``, written by ``signoff run
-  --record`` for the record check of later whole runs
+* ``release-1.rst``: release 1.0 at commit ``5e13fb6``, ``signoff run
+  --release`` and ``make signoff`` from a clean checkout, both SIGNOFF PASS,
+  and the hand-off manifest
+* ``signoff.csv``: the main figures of ``signoff-5``, and of ``signoff-6a`` for
+  the slack, power, placement, constrained, exceptions and goals checks,
+  written by ``signoff run --record`` for the record check of later whole runs
 * ``scan-shift-1.rst``: scan shift through every chain and the four-state
   check of the final netlist, each also seen to fail on a broken copy
 * ``equiv-final-1.rst``: the routed netlist proved equal to the RTL, and the

@@ -168,9 +168,16 @@ module sct_window
 
   assign pair = {slot[head + 1'b1], slot[head]};
 
+  // Select over the offsets that occur
+  // The offset stays below WORD_SAMPLES (see the pair checks below), so only
+  // those offsets get a select, and every slot that one reads lies in the pair.
   always_comb begin
     for (int k = 0; k < TAP_SPAN; k++) begin
-      aligned[k] = pair[(32'(head_offset) + k) * SLOT_BITS +: SLOT_BITS];
+      aligned[k] = '0;
+      for (int offset = 0; offset < WORD_SAMPLES; offset++) begin
+        aligned[k] |= pair[(offset + k) * SLOT_BITS +: SLOT_BITS]
+                      & {SLOT_BITS{head_offset == OFFSET_BITS'(offset)}};
+      end
     end
   end
 
@@ -178,11 +185,18 @@ module sct_window
   logic [TAPS*SAMPLE_BITS*LANES-1:0] taps_i;
   logic [TAPS*SAMPLE_BITS*LANES-1:0] taps_q;
 
+  // Select over the lane offsets that occur
+  // A lane's offset is at most LANE_OFFSET_MAX (see the lane checks below), so
+  // its last tap is at most TAP_SPAN - 1. With one lane the only offset is 0,
+  // which needs no select.
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
       for (int i = 0; i < TAPS; i++) begin
-        {taps_i[(j*TAPS+i)*SAMPLE_BITS +: SAMPLE_BITS], taps_q[(j*TAPS+i)*SAMPLE_BITS +: SAMPLE_BITS]}
-          = aligned[32'(adv_lane_offset[2*j +: 2]) + i];
+        {taps_i[(j*TAPS+i)*SAMPLE_BITS +: SAMPLE_BITS], taps_q[(j*TAPS+i)*SAMPLE_BITS +: SAMPLE_BITS]} = '0;
+        for (int offset = 0; offset <= LANE_OFFSET_MAX; offset++) begin
+          {taps_i[(j*TAPS+i)*SAMPLE_BITS +: SAMPLE_BITS], taps_q[(j*TAPS+i)*SAMPLE_BITS +: SAMPLE_BITS]}
+            |= aligned[offset + i] & {SLOT_BITS{LANE_OFFSET_MAX == 0 || adv_lane_offset[2*j +: 2] == 2'(offset)}};
+        end
       end
     end
   end

@@ -19,6 +19,7 @@ include flow/measure.mk
 include flow/views.mk
 include tests/sim/random_starts.mk
 include tests/power/macro_clock.mk
+include tests/sim/macro_clock_tb.mk
 
 .PHONY: all ci model lint bench lock synth early-synth early signoff check_power_sources routed_signoff
 
@@ -70,7 +71,7 @@ routed_signoff: $(RESULTS)/final.odb
 # Whole sign-off on a layout rebuilt to GDS, then the project's own checks
 # Every own check runs even where sign-off or another check fails, and any failure fails the target.
 OWN_CHECKS_ALL := own-checks own-checks-selftest scan-shift scan-shift-selftest fourstate fourstate-final \
-	fourstate-final-selftest equiv-final
+	fourstate-final-selftest equiv-final macro-clock macro-clock-selftest macro-clock-bench-selftest
 
 SIGNOFF_FLAGS ?=
 

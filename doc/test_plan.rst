@@ -182,7 +182,7 @@ transfer between clocks"                                        request, the ack
 Checks beside the testbenches
 -----------------------------
 
-Two checks run the testbenches with additions of their own and leave the
+Three checks run the testbenches with additions of their own and leave the
 testbench files as they are.
 
 ``make random-starts`` builds both testbenches in Verilator and runs the main
@@ -199,6 +199,28 @@ average and a replay reads at most one word every 5 cycles. A gate held open
 clocks its macro in every cycle, which the testbench cannot see at the
 ports. The self-test holds the gate of one macro of each chain open and passes
 only when the check fails.
+
+The macro clock testbench (``tb/sct_macro_clock_tb.sv``, top
+``sct_macro_clock_tb``) runs the main testbench with a monitor bound into
+every replay buffer macro, in the sign-off command's coverage and mutant
+checks. Its runs are ``test=closes``, ``test=overrun`` and ``test=reset``, the
+last also from a random start. In every cycle it holds each macro's enable and
+clock edge to the clocking rule of the Specification (Buffer): at most one
+write and one read per chain, writes in word order from word 0 after a reset,
+reads only of words written since then, and an edge exactly with an access or
+while the registered reset (modelled from ``core_rst_n``) or ``scan_en`` is
+high. Accesses are judged against the chain's other accesses and the write
+order rather than against the macro's own enable alone, so a gate held open is
+caught although it raises that enable too. The monitor reads only the macro
+pins and the signals at the top ports, so it also runs on the flattened
+netlist of the mutant check.
+Errors name the chain and the macro, and a run that judged no write, read or
+reset fails. ``make macro-clock-bench-selftest`` builds it on a copy of the RTL
+in which one fault can be switched on per run, and passes only when every run
+passes without a fault and fails, naming the macro, with the enable of macro 3
+of chain 0 held high, a gate enable held low, held high or without the reset,
+and a macro clock pin held low. The script's ``--netlist`` option repeats this
+on a sign-off mutant folder's netlist, with the draw's macro gate mutants.
 
 A case that fails on the design stays in the testbench and is listed, with its
 reason, among the open sign-off items (``signoff/pending``).

@@ -33,6 +33,12 @@ plusargs = ["+test=registers", "+test=credits", "+test=traffic", "+test=stall", 
             "+test=power_up +order=core_first +verilator+rand+reset+2 +verilator+seed+2",
             "+test=power_up +order=port_first +verilator+rand+reset+2 +verilator+seed+3"]
 
+# Replay buffer macro clocks against the accesses, on the main bench's stimulus
+[[extra_bench]]
+top = "sct_macro_clock_tb"
+files = ["tb/fakeram7_256x256.sv", "tb/sct_ref_pkg.sv", "tb/sct_tb.sv", "tb/sct_macro_clock_tb.sv"]
+plusargs = ["+test=closes", "+test=reset", "+test=reset +seed=2 +verilator+rand+reset+2", "+test=overrun"]
+
 # Structure
 [[allow]]
 what = "unread_input"

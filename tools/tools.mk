@@ -16,6 +16,9 @@ OPENROAD_GUI := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 SIMULATOR ?= poppy sim --threads $(SIM_THREADS)
 EQUIV := eqcheck
 
+# Settings of the router that have no OpenROAD command, sourced by flow/setup.tcl in every stage
+export PNR_SETUP_HOOK := tools/pnr_setup.tcl
+
 # Flow variables for the stock ORFS makefile when it runs on the team's router
 PNR_EXE := /usr/local/bin/laypnr
 

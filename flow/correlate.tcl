@@ -11,10 +11,6 @@ proc row {args} {
   lappend ::rows [join $args \t]
 }
 
-# Constraints first, then parasitics, as in the ECO stage and at sign-off
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-
 # Parasitics as the ECO stage gets them, or a given SPEF
 if {$::env(PARASITICS) eq "extract"} {
   extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
@@ -26,19 +22,45 @@ if {$::env(PARASITICS) eq "extract"} {
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
+
+# Constraints on the extracted layout, then its parasitics again, as in the ECO stage and at sign-off
+# The port references are picked when the constraints ask for them, so the wires must be known by then.
+set ::clock_tree_built 1
+set ::port_reference_per_corner 1
+read_sdc $::env(SDC)
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
 if {$::env(PARASITICS) eq "extract"} {
   file delete $spef
 }
 
-# Register nearest the mean clock arrival on the extracted layout
-foreach clock {core_clk cfg_clk} {
-  set reference [at_mean_arrival $clock]
-  set pin "-"
-  if {[set at [lsearch $reference -reference_pin]] >= 0} {
-    set pin [get_full_name [lindex $reference $at+1]]
+# Register nearest the mean clock arrival at each corner, and the input reference
+port_reference_print
+dict for {clock choice} $::port_reference::chosen {
+  dict for {corner reference} [dict get $choice corners] {
+    lassign $reference pin early late
+    row reference $corner $clock [get_full_name $pin] [format %.3f $early] [format %.3f $late]
   }
-  row reference - $clock $pin
-  puts "correlate: $clock port budgets count from $pin"
+  row input_reference - $clock [get_full_name [dict get $choice input]] [format %.3f [dict get $choice input_off]]
+}
+
+# Worst paths between registers at each corner
+foreach {corner check} {slow max fast min} {
+  set worst {}
+  foreach path [find_timing_paths -path_delay $check -corner $corner -group_path_count 2000 -endpoint_path_count 1] {
+    if {[string first / [get_full_name [get_property $path startpoint]]] < 0 || [string first / [get_full_name [get_property $path endpoint]]] < 0} {
+      continue
+    }
+    set slack [get_property $path slack]
+    if {$worst eq {} || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq {}} {
+    error "correlate: no path between registers among the worst at $corner"
+  }
+  row register $corner $check [format %.2f $worst]
 }
 
 # Worst slack at each corner

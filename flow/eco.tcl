@@ -1,8 +1,6 @@
 # Timing ECO on the routed design, fill and final views
 
 source [file join [file dirname [info script]] setup.tcl]
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 set block [ord::get_db_block]
 set rules [file join $platform rcx_patterns.rules]
@@ -10,9 +8,10 @@ set report [file join $results eco_timing.rpt]
 set rounds 3
 
 # Setup margin of the repair rounds
-# The margin is the 3 ps kept in hand plus 4 ps, because the port paths read up to 3.8 ps better
-# here than at sign-off (fft_ready_in on route-5), while paths between registers agree.
-set setup_margin 7.0
+# The margin is the 3 ps kept in hand plus 8 ps, because this extraction reads the long wires of some
+# port paths up to 7.7 ps faster than sign-off's (scan_out and adc_in on route-6), while the two
+# timers agree within 0.3 ps on the same parasitics.
+set setup_margin 11.0
 
 # Extract the routed wires and time both corners on them
 # The router keeps its estimates until read_spef, so the extraction goes through a file.
@@ -24,6 +23,7 @@ proc eco_extract {name} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
+  port_reference_update
   return $spef
 }
 
@@ -80,7 +80,17 @@ proc eco_violations {file} {
   return $count
 }
 
-eco_extract routed
+# Read the constraints on the extracted wires, then the wires again, as sign-off does
+# The port references are picked when the constraints ask for them, and the router's estimates
+# put other registers nearest the mean arrival than the extracted wires do.
+set spef [eco_extract routed]
+set ::clock_tree_built 1
+set ::port_reference_per_corner 1
+read_sdc $::env(SDC)
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+port_reference_print
 eco_print "routed, extracted"
 
 # Repair on the extracted wires, then route what changed

@@ -53,13 +53,15 @@ own-checks-selftest:
 	@echo "own-checks-selftest: PASS"
 
 # Flow against sign-off timing on the final layout
-# SIGNOFF_RUN names the folder of a sign-off run on this same layout.
+# SIGNOFF_RUN names the folder of a sign-off run on this same layout. PARASITICS is extract for the
+# ECO stage's own extraction, or a SPEF file, such as sign-off's, to compare the timers alone.
 SIGNOFF_RUN ?= build/signoff/sct
+PARASITICS ?= extract
 CORRELATE_DIR = $(RESULTS)/correlate
 
 .PHONY: correlate
 correlate: $(RESULTS)/final.odb flow/correlate.tcl scripts/correlate.py
 	@test -f $(SIGNOFF_RUN)/parasitics/SS.spef || { echo "correlate: $(SIGNOFF_RUN) holds no sign-off parasitics"; exit 1; }
-	INPUT_DB=$(RESULTS)/final.odb LABEL=final PARASITICS=extract SIGNOFF_SPEF=$(SIGNOFF_RUN)/parasitics/SS.spef \
+	INPUT_DB=$(RESULTS)/final.odb LABEL=final PARASITICS=$(PARASITICS) SIGNOFF_SPEF=$(SIGNOFF_RUN)/parasitics/SS.spef \
 	  SDC=constraints/sct_func.sdc $(PNR) flow/correlate.tcl 2>&1 | tee $(CORRELATE_DIR).log; test $${PIPESTATUS[0]} -eq 0
 	python3 scripts/correlate.py $(CORRELATE_DIR)/final.tsv $(SIGNOFF_RUN) | tee $(CORRELATE_DIR)/table.rst

@@ -25,7 +25,7 @@ def fail(message):
 
 
 def read_flow(path):
-    figures = {"port": {}, "slack": {}, "slew": [], "reference": {}}
+    figures = {"port": {}, "slack": {}, "slew": [], "reference": {}, "input_reference": {}, "register": {}}
     for line in Path(path).read_text().splitlines():
         if line.startswith("#") or not line.strip():
             continue
@@ -39,8 +39,12 @@ def read_flow(path):
             figures["slew"].append((fields[2], float(fields[3])))
         elif kind == "slew_pair" and len(fields) == 5:
             figures.setdefault("pairs", []).append((fields[2], float(fields[3]), float(fields[4])))
-        elif kind == "reference" and len(fields) == 4:
-            figures["reference"][fields[2]] = fields[3]
+        elif kind == "reference" and len(fields) == 6:
+            figures["reference"][(fields[2], fields[1])] = (fields[3], float(fields[4]), float(fields[5]))
+        elif kind == "input_reference" and len(fields) == 5:
+            figures["input_reference"][fields[2]] = fields[3]
+        elif kind == "register" and len(fields) == 4:
+            figures["register"][fields[1]] = float(fields[3])
         else:
             fail(f"{path}: cannot read the line '{line}'")
     for corner, check in (("slow", "setup"), ("fast", "hold")):
@@ -50,21 +54,32 @@ def read_flow(path):
         for corner in ("slow", "fast"):
             if (corner, name) not in figures["port"]:
                 fail(f"{path}: no slack for {name} at {corner}")
+    for corner in ("slow", "fast"):
+        if corner not in figures["register"]:
+            fail(f"{path}: no slack between registers at {corner}")
+        if not any(key[1] == corner for key in figures["reference"]):
+            fail(f"{path}: no port reference at {corner}")
     return figures
 
 
 def read_signoff(run, mode):
-    """Worst slack of each interface, and overall, from the timer's endpoint table."""
+    """Worst slack of each interface, between registers and overall, and the port references, from the
+    timer's endpoint table."""
     result = {}
+    references = {}
     for corner, side in (("SS", "max"), ("FF", "min")):
         table = Path(run) / "timing" / mode / corner / "sta.tsv"
         if not table.is_file():
             fail(f"{table} is missing")
         worst = {}
         overall = None
+        registers = None
         count = 0
         for line in table.read_text().splitlines():
             fields = line.split("\t")
+            if fields[0] == "reference" and len(fields) == 4:
+                references[(fields[1], corner)] = (fields[2], float(fields[3]) * 1000.0)
+                continue
             if fields[0] != "slack" or fields[1] != side:
                 continue
             if len(fields) != 7:
@@ -73,15 +88,19 @@ def read_signoff(run, mode):
             kind, slack, endpoint, startpoint = fields[2], float(fields[4]) * 1000.0, fields[5], fields[6]
             if kind in ("setup", "hold", "output setup", "output hold"):
                 overall = slack if overall is None else min(overall, slack)
+            if kind in ("setup", "hold") and "/" in startpoint and "/" in endpoint:
+                registers = slack if registers is None else min(registers, slack)
             for name, (direction, pattern) in INTERFACES.items():
                 port = startpoint if direction == "from" else endpoint
                 if direction == "to" and not kind.startswith("output"):
                     continue
                 if re.search(pattern, port):
                     worst[name] = min(worst.get(name, slack), slack)
-        if count == 0 or overall is None:
+        if count == 0 or overall is None or registers is None:
             fail(f"{table}: no {side} slack rows")
-        result[corner] = (overall, worst)
+        if not any(key[1] == corner for key in references):
+            fail(f"{table}: no port reference")
+        result[corner] = (overall, worst, registers)
     slews = {}
     report = Path(run) / "timing" / mode / "SS" / "max_slew.rpt"
     if not report.is_file():
@@ -92,7 +111,7 @@ def read_signoff(run, mode):
             slews[match.group(1)] = float(match.group(3)) * 1000.0
     if not slews:
         fail(f"{report}: no slew row")
-    return result, slews
+    return result, slews, references
 
 
 def main():
@@ -103,13 +122,17 @@ def main():
     args = parser.parse_args()
 
     flow = read_flow(args.flow)
-    signoff, slews = read_signoff(args.signoff, args.mode)
+    signoff, slews, references = read_signoff(args.signoff, args.mode)
     rows = [("Figure", "Flow (ps)", "Sign-off (ps)", "Flow minus sign-off (ps)")]
     for label, corner, check, key in (("Worst setup, SS", "slow", "setup", "SS"),
                                       ("Worst hold, FF", "fast", "hold", "FF")):
         ours = flow["slack"][(corner, check)]
         theirs = signoff[key][0]
         rows.append((label, f"{ours:.1f}", f"{theirs:.1f}", f"{ours - theirs:+.1f}"))
+    for label, corner, key in (("Registers setup, SS", "slow", "SS"), ("Registers hold, FF", "fast", "FF")):
+        ours = flow["register"][corner]
+        theirs = signoff[key][2]
+        rows.append((label, f"{ours:.2f}", f"{theirs:.2f}", f"{ours - theirs:+.2f}"))
     for name in INTERFACES:
         for corner, key, check in (("slow", "SS", "setup"), ("fast", "FF", "hold")):
             ours = flow["port"][(corner, name)]
@@ -131,7 +154,22 @@ def main():
         rows.append((f"Slew ratio, {len(pairs)} drivers over 100 ps", f"lowest {low:.3f}",
                      f"median {ratios[len(ratios) // 2]:.3f}", f"highest {ratios[-1]:.3f}"))
 
-    widths = [max(len(row[column]) for row in rows) for column in range(4)]
+    print_table(rows)
+    print()
+    rows = [("Clock", "Corner", "Flow reference", "Flow (ps)", "Sign-off reference", "Sign-off (ps)")]
+    for (clock, corner), (pin, early, late) in sorted(flow["reference"].items()):
+        key = {"slow": "SS", "fast": "FF"}[corner]
+        if (clock, key) not in references:
+            fail(f"sign-off names no {clock} reference at {key}")
+        theirs, mean = references[(clock, key)]
+        rows.append((clock, key, pin, f"{(early + late) / 2:.2f}", theirs, f"{mean:.2f}"))
+    print_table(rows)
+    for clock, pin in sorted(flow["input_reference"].items()):
+        print(f"\nIn the flow, the {clock} inputs count from {pin}.")
+
+
+def print_table(rows):
+    widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
     rule = "  ".join("=" * width for width in widths)
     print(rule)
     for index, row in enumerate(rows):
@@ -139,8 +177,6 @@ def main():
         if index == 0:
             print(rule)
     print(rule)
-    for clock, pin in sorted(flow["reference"].items()):
-        print(f"\nOn the extracted layout, the {clock} register nearest the mean arrival is {pin}.")
 
 
 if __name__ == "__main__":

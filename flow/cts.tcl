@@ -163,141 +163,12 @@ detailed_placement
 clock_tree_synthesis -max_skew 30 -max_slew 60 -library asap7sc7p5t_INVBUF_SLVT_SS_nldm_211120
 set_propagated_clock [all_clocks]
 
-# Find the leaf nets of each ungated register tree
-# A leaf counts when it drives a flip-flop's clock pin directly, so it has the clock's own
-# polarity. Nets behind clock gates are left out, since the memories are clocked free.
-set leaves {}
-set parents {}
-foreach memory $memories {
-  set root [lindex $memory 2]
-  if {[dict exists $leaves $root]} {
-    continue
-  }
-  set found {}
-  set nets [list [$block findNet $root]]
-  while {$nets ne {}} {
-    set next {}
-    foreach net $nets {
-      set register ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-          set output [[$inst findITerm Y] getNet]
-          dict set parents [$output getName] $net
-          lappend next $output
-        } elseif {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-          set register $iterm
-        }
-      }
-      if {$register ne "" && [dict exists $parents [$net getName]]} {
-        set box [[[$net getFirstOutput] getInst] getBBox]
-        lappend found [list $net [expr {([$box xMin] + [$box xMax]) / 2}] \
-                                 [expr {([$box yMin] + [$box yMax]) / 2}] $register]
-      }
-    }
-    set nets $next
-  }
-  if {$found eq {}} {
-    error "cts: the clock $root has no register leaf for the memories"
-  }
-  dict set leaves $root $found
-}
-
-# Hang each memory's gate on the register tree
-# Each memory's clock gate sits at the mouth of its pin channel, like a leaf of the nearest
-# register leaf. Its clock input taps the branch above that leaf whose arrival at the macro pin
-# comes closest to the leaf registers' without passing it. The clock pins of the north row lie at
-# the far end of their channels, so their wire would make them late on the leaf's own branch. A
-# buffer beside the tapped branch's cell nearest to the mouth carries the long wire there, because
-# that wire on the branch itself would slow every register below it.
-# The gate is the strong cell and the feed buffer is strong too, because a leaf's small buffer on
-# these wires made the far memories of the north row late. Each memory aims 30 ps ahead of its
-# leaf registers, since its read paths start with a long clock-to-output.
-set memory_buffer [$db findMaster BUFx12f_ASAP7_75t_SL]
-set memory_lead 30.0
-
-# Correct the estimate of the memories' clock wires
-# The placement estimate put the macro pins later than the extracted routes did, by 51 to 80 ps
-# on the north row, whose clock pins lie at the far end of 87 um channels, and by 3 to 52 ps on
-# the south row. The error grows with the wire from the tap through the gate to the pin, at about
-# 0.35 ps per um, so each candidate is judged by its estimate less that much.
-set wire_bias 0.35
-foreach memory $memories {
-  lassign $memory pin gate_pin root x mouth clock_y
-  set inst [$pin getInst]
-
-  # Nearest register leaf
-  set best ""
-  foreach leaf [dict get $leaves $root] {
-    lassign $leaf net leaf_x leaf_y register
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $mouth)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  lassign $best leaf_net leaf_x leaf_y register
-  set driver [[$leaf_net getFirstOutput] getInst]
-  set target [expr {[get_property [get_pins [$register getName]] arrival_max_rise] - $memory_lead}]
-
-  # New feed buffer at the tap
-  set feeder [odb::dbInst_create $block $memory_buffer "[$inst getName]_clock_feed"]
-  $feeder setPlacementStatus PLACED
-  set feed [odb::dbNet_create $block "[$inst getName]_clock_feed_net"]
-  [$feeder findITerm Y] connect $feed
-  $gate_pin connect $feed
-  global_connect
-
-  # Try every branch from the leaf up to the root, never the port's own net
-  set tap [dict get $parents [$leaf_net getName]]
-  set candidates {}
-  while {[llength [$tap getBTerms]] == 0} {
-    set nearest ""
-    foreach iterm [$tap getITerms] {
-      lassign [[$iterm getInst] getLocation] pin_x pin_y
-      set distance [expr {abs($pin_x - $x) + abs($pin_y - $mouth)}]
-      if {$nearest eq "" || $distance < $nearest} {
-        set nearest $distance
-        set tap_x $pin_x
-        set tap_y $pin_y
-      }
-    }
-    $feeder setLocation $tap_x $tap_y
-    [$feeder findITerm A] connect $tap
-    estimate_parasitics -placement
-    set wire [expr {(abs($tap_x - $x) + abs($tap_y - $mouth) + abs($clock_y - $mouth)) / 1000.0}]
-    set arrival [expr {[get_property [get_pins [$pin getName]] arrival_max_rise] - $wire_bias * $wire}]
-    lappend candidates [list $tap $arrival $tap_x $tap_y]
-    [$feeder findITerm A] disconnect
-    if {![dict exists $parents [$tap getName]]} {
-      break
-    }
-    set tap [dict get $parents [$tap getName]]
-  }
-  set ranked [lsort -real -index 1 $candidates]
-  set choice [lindex $ranked 0]
-  foreach candidate $ranked {
-    if {[lindex $candidate 1] <= $target} {
-      set choice $candidate
-    }
-  }
-  lassign $choice tap arrival tap_x tap_y
-  $feeder setLocation $tap_x $tap_y
-  [$feeder findITerm A] connect $tap
-  puts [format "cts: %s clocked from %s at %.1f ps after correction, its leaf registers at %.1f ps" \
-    [$inst getName] [$tap getName] $arrival [expr {$target + $memory_lead}]]
-}
-detailed_placement
-
 # Balance the top branches of core_clk
 # A long wire from a branch point to a far child clocks every register below it late (45 ps in
 # an earlier layout, where the memories' clock wires hung on the trunk). Each early child gets
 # buffers in front until its registers' mean arrival comes within 10 ps of its latest sibling's.
-# Only the first levels are balanced, where one buffer moves thousands of registers.
+# Only the first levels are balanced, where one buffer moves thousands of registers. The memories
+# are hung afterwards, so that the tap search sees the branches as they stay.
 proc tree_children {net} {
   set children {}
   set registers {}
@@ -392,6 +263,203 @@ for {set step 0} {$step < 8} {incr step} {
     [register_skew $clock_root]]
 }
 
+# Find the leaf nets of each ungated register tree
+# A leaf counts when it drives a flip-flop's clock pin directly, so it has the clock's own
+# polarity. Nets behind clock gates are left out, since the memories are clocked free.
+set leaves {}
+set parents {}
+foreach memory $memories {
+  set root [lindex $memory 2]
+  if {[dict exists $leaves $root]} {
+    continue
+  }
+  set found {}
+  set nets [list [$block findNet $root]]
+  while {$nets ne {}} {
+    set next {}
+    foreach net $nets {
+      set register ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+          set output [[$inst findITerm Y] getNet]
+          dict set parents [$output getName] $net
+          lappend next $output
+        } elseif {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+          set register $iterm
+        }
+      }
+      if {$register ne "" && [dict exists $parents [$net getName]]} {
+        set box [[[$net getFirstOutput] getInst] getBBox]
+        lappend found [list $net [expr {([$box xMin] + [$box xMax]) / 2}] \
+                                 [expr {([$box yMin] + [$box yMax]) / 2}] $register]
+      }
+    }
+    set nets $next
+  }
+  if {$found eq {}} {
+    error "cts: the clock $root has no register leaf for the memories"
+  }
+  dict set leaves $root $found
+}
+
+# Hang each memory's gate on the register tree
+# Each memory's clock gate sits at the mouth of its pin channel, like a leaf of the nearest
+# register leaf. Its clock input taps the branch above that leaf whose arrival at the macro pin
+# comes closest to its aim without passing the leaf registers. The clock pins of the north row lie
+# at the far end of their channels, so their wire would make them late on the leaf's own branch.
+# A buffer beside the tapped branch's cell nearest to the mouth carries the long wire there,
+# because that wire on the branch itself would slow every register below it.
+# The gate is the strong cell and the feed buffer is strong too, because a leaf's small buffer on
+# these wires made the far memories of the north row late. Each memory aims 30 ps ahead of its
+# leaf registers, since its read paths start with a long clock-to-output.
+set memory_buffer [$db findMaster BUFx12f_ASAP7_75t_SL]
+set memory_lead 30.0
+
+# Skip a branch whose feed wire would give the gate a slew over 100 ps. Such a wire runs across
+# half the core from a top branch, near the cells' 320 ps limit, and repair after the tree stage
+# buffered one of 220 um, which made that memory 60 ps later than the search had estimated.
+set feed_slew 100.0
+
+# Make a feed buffer and net for each memory
+# The feed net is a clock net, so that estimates price it, the router takes it and repair leaves it
+# like the tree's own nets. As a signal net it was estimated on the kit's signal figure.
+foreach memory $memories {
+  lassign $memory pin gate_pin
+  set name [[$pin getInst] getName]
+  set feeder [odb::dbInst_create $block $memory_buffer "${name}_clock_feed"]
+  $feeder setPlacementStatus PLACED
+  set feed [odb::dbNet_create $block "${name}_clock_feed_net"]
+  $feed setSigType CLOCK
+  [$feeder findITerm Y] connect $feed
+  $gate_pin connect $feed
+}
+global_connect
+
+# Search twice, the second time with every other memory hung
+# Each feed buffer loads the branch it taps, which made the memories searched first up to 28 ps
+# later than their search had estimated. The second pass records what it estimated.
+set tap_rows {}
+foreach pass {1 2} {
+  foreach memory $memories {
+    lassign $memory pin gate_pin root x mouth clock_y
+    set inst [$pin getInst]
+    set feeder [$block findInst "[$inst getName]_clock_feed"]
+    [$feeder findITerm A] disconnect
+
+    # Nearest register leaf
+    set best ""
+    foreach leaf [dict get $leaves $root] {
+      lassign $leaf net leaf_x leaf_y register
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $mouth)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    lassign $best leaf_net leaf_x leaf_y register
+    estimate_parasitics -placement
+    set target [expr {[get_property [get_pins [$register getName]] arrival_max_rise] - $memory_lead}]
+
+    # Try every branch from the leaf up to the root, never the port's own net
+    set tap [dict get $parents [$leaf_net getName]]
+    set candidates {}
+    while {[llength [$tap getBTerms]] == 0} {
+      set nearest ""
+      foreach iterm [$tap getITerms] {
+        lassign [[$iterm getInst] getLocation] pin_x pin_y
+        set distance [expr {abs($pin_x - $x) + abs($pin_y - $mouth)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+          set tap_x $pin_x
+          set tap_y $pin_y
+        }
+      }
+      $feeder setLocation $tap_x $tap_y
+      [$feeder findITerm A] connect $tap
+      estimate_parasitics -placement
+      set arrival [get_property [get_pins [$pin getName]] arrival_max_rise]
+      set slew [get_property [get_pins [$gate_pin getName]] slew_max_rise]
+      lappend candidates [list $tap $arrival $tap_x $tap_y $slew]
+      [$feeder findITerm A] disconnect
+      if {![dict exists $parents [$tap getName]]} {
+        break
+      }
+      set tap [dict get $parents [$tap getName]]
+    }
+    puts "cts: pass $pass, [$inst getName] aims at [format %.1f $target] ps, candidates with gate slews\
+      [join [lmap candidate $candidates {format %s=%.1f/%.1f [[lindex $candidate 0] getName] \
+        [lindex $candidate 1] [lindex $candidate 4]}]]"
+    set fitting [lmap candidate $candidates {expr {[lindex $candidate 4] <= $feed_slew ? $candidate : [continue]}}]
+    if {$fitting eq {}} {
+      set fitting $candidates
+    }
+    set ranked [lsort -real -index 1 $fitting]
+    set choice [lindex $ranked 0]
+    foreach candidate $ranked {
+      set arrival [lindex $candidate 1]
+      if {$arrival <= $target + $memory_lead && abs($arrival - $target) < abs([lindex $choice 1] - $target)} {
+        set choice $candidate
+      }
+    }
+    lassign $choice tap arrival tap_x tap_y slew
+    $feeder setLocation $tap_x $tap_y
+    [$feeder findITerm A] connect $tap
+    puts [format "cts: pass %d, %s clocked from %s at %.1f ps, its leaf registers at %.1f ps" \
+      $pass [$inst getName] [$tap getName] $arrival [expr {$target + $memory_lead}]]
+    if {$pass == 2} {
+      lappend tap_rows [list macro [$pin getName] [$tap getName] $arrival]
+      lappend tap_rows [list leaf [$register getName] [$leaf_net getName] [expr {$target + $memory_lead}]]
+    }
+  }
+}
+
+# Sample the leaf registers nearest the middles of 5 by 4 fields of the core
+estimate_parasitics -placement
+set core [$block getCoreArea]
+set middles {}
+for {set column 0} {$column < 5} {incr column} {
+  for {set row 0} {$row < 4} {incr row} {
+    lappend middles [list [expr {[$core xMin] + ($column + 0.5) * [$core dx] / 5.0}] \
+                          [expr {[$core yMin] + ($row + 0.5) * [$core dy] / 4.0}]]
+  }
+}
+set fields {}
+dict for {root found} $leaves {
+  foreach leaf $found {
+    foreach iterm [[lindex $leaf 0] getITerms] {
+      if {[$iterm isOutputSignal] || ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]
+          || [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] inst_x inst_y
+      set index 0
+      foreach middle $middles {
+        set distance [expr {abs($inst_x - [lindex $middle 0]) + abs($inst_y - [lindex $middle 1])}]
+        if {![dict exists $fields $index] || $distance < [lindex [dict get $fields $index] 1]} {
+          dict set fields $index [list $iterm $distance]
+        }
+        incr index
+      }
+    }
+  }
+}
+set sampled {}
+dict for {field entry} $fields {
+  set clock_pin [lindex $entry 0]
+  if {[dict exists $sampled [$clock_pin getName]]} {
+    continue
+  }
+  dict set sampled [$clock_pin getName] 1
+  lappend tap_rows [list register [$clock_pin getName] [[$clock_pin getNet] getName] \
+    [get_property [get_pins [$clock_pin getName]] arrival_max_rise]]
+}
+detailed_placement
+
 # Constrain again with the built tree
 # The port budgets count from the mean clock arrival, which only exists once the tree is built.
 set ::clock_tree_built 1
@@ -423,6 +491,27 @@ write_db [file join $results cts.odb]
 
 # Report timing at both corners
 estimate_parasitics -placement
+
+# Write the search's arrivals beside those of the finished stage
+# Repair can still move an arrival after the search.
+proc corner_arrival {pin corner} {
+  sta::redirect_string_begin
+  report_arrival -scene $corner [get_pins $pin]
+  set text [sta::redirect_string_end]
+  if {![regexp {\(core_clk \^\) r \S+:(\S+) f} $text -> arrival] || $arrival eq "---"} {
+    error "cts: no rising core_clk arrival at $pin at $corner"
+  }
+  return $arrival
+}
+set handle [open [file join $results tap_search.tsv] w]
+puts $handle "# Generated by flow/cts.tcl from $::env(INPUT_DB): memory tap search estimates (ps); do not edit"
+puts $handle [join {kind pin net search_slow stage_slow stage_fast} \t]
+foreach tap_row $tap_rows {
+  lassign $tap_row kind pin net arrival
+  puts $handle [join [list $kind $pin $net [format %.2f $arrival] [format %.2f [corner_arrival $pin slow]] \
+    [format %.2f [corner_arrival $pin fast]]] \t]
+}
+close $handle
 report_clock_latency >> $report
 report_clock_skew >> $report
 report_clock_skew -hold >> $report

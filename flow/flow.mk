@@ -16,7 +16,7 @@ export QT_QPA_PLATFORM = offscreen
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 FLOW_DIR := flow
-SETUP := $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/flow.mk
+SETUP := $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/flow.mk $(PNR_SETUP_HOOK)
 
 .PHONY: floorplan place picture check_floorplan
 

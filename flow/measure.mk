@@ -65,3 +65,14 @@ correlate: $(RESULTS)/final.odb flow/correlate.tcl scripts/correlate.py
 	INPUT_DB=$(RESULTS)/final.odb LABEL=final PARASITICS=$(PARASITICS) SIGNOFF_SPEF=$(SIGNOFF_RUN)/parasitics/SS.spef \
 	  SDC=constraints/sct_func.sdc $(PNR) flow/correlate.tcl 2>&1 | tee $(CORRELATE_DIR).log; test $${PIPESTATUS[0]} -eq 0
 	python3 scripts/correlate.py $(CORRELATE_DIR)/final.tsv $(SIGNOFF_RUN) | tee $(CORRELATE_DIR)/table.rst
+
+# Memory tap estimates against the extracted final layout
+# TAP_LAYOUT can name an earlier layout of the same run, such as its routed.odb.
+TAP_LAYOUT ?= $(RESULTS)/final.odb
+
+.PHONY: tap-compare
+tap-compare: flow/tap_compare.tcl
+	@test -f $(TAP_LAYOUT) || { echo "tap-compare: $(TAP_LAYOUT) does not exist"; exit 1; }
+	@test -f $(RESULTS)/tap_search.tsv || { echo "tap-compare: $(RESULTS)/tap_search.tsv does not exist"; exit 1; }
+	INPUT_DB=$(TAP_LAYOUT) SDC=constraints/sct_func.sdc $(PNR) flow/tap_compare.tcl 2>&1 \
+	  | tee $(RESULTS)/tap_compare.log; test $${PIPESTATUS[0]} -eq 0

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
+set ::port_reference_per_corner 1
 read_sdc $::env(SDC)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 set block [ord::get_db_block]
@@ -14,6 +15,7 @@ global_route -congestion_report_file [file join $results route_congestion.rpt] -
 
 # Time the global routes
 estimate_parasitics -global_routing
+port_reference_update
 foreach corner {slow fast} {
   set scene [sta::find_corner $corner]
   puts "route: global routes at $corner, setup [format %.1f [expr {[sta::worst_slack_scene $scene max] * 1e12}]] ps,\
@@ -22,14 +24,16 @@ foreach corner {slow fast} {
 
 # Repair setup, then hold, on the global routes
 global_route -start_incremental
-# Keep 15 ps in hand, because the credit outputs lost about that much from the global
-# routes to the extracted wires. A second pass runs where the first leaves setup missed, because
-# one pass once left five Farrow lane endpoints 33 ps short behind a skewed gated subtree.
-repair_timing -setup -setup_margin 15
+# Keep the ECO's 11 ps in hand, because the global routes now read as the extracted wires do.
+# Change no threshold voltage, because with 15 ps in hand the repair swapped 12,800 cells to SLVT
+# for 15 ps and left 39% SLVT cells against the bar of 35%; sizing and buffers reached 13.8 ps with
+# 650 more cells. A second pass runs where the first leaves setup missed, because one pass once left
+# five Farrow lane endpoints 33 ps short behind a skewed gated subtree.
+repair_timing -setup -setup_margin 11 -skip_vt_swap
 estimate_parasitics -global_routing
 if {[sta::worst_slack_scene [sta::find_corner slow] max] < 0} {
   puts "route: setup still missed after the first repair, repairing again"
-  repair_timing -setup -setup_margin 15
+  repair_timing -setup -setup_margin 11 -skip_vt_swap
 }
 unset_dont_use {HB*xp67_ASAP7*}
 # Change no threshold voltage in hold repair, because its own setup recovery once swapped
@@ -41,6 +45,7 @@ global_route -end_incremental
 
 # Stop unless setup is nearly met
 estimate_parasitics -global_routing
+port_reference_update
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
   -format full_clock_expanded > $report
 report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \

@@ -36,8 +36,11 @@ if {[info exists ::env(INPUT_DB)]} {
 # Wire parasitics
 source [file join $platform setRC.tcl]
 
-# Estimate clock wires on M5, which the tree uses, instead of the kit's mixed figure.
-set_wire_rc -clock -layer M5
+# Settings of the router that OpenROAD names otherwise
+# The hook lets the estimates forecast extraction (see the tools' notes).
+if {[info exists ::env(PNR_SETUP_HOOK)] && $::env(PNR_SETUP_HOOK) ne ""} {
+  source $::env(PNR_SETUP_HOOK)
+}
 
 # Port budget reference
 # The router does not count the memories as macros, so the helper that the constraints source

@@ -345,6 +345,30 @@ global_connect
 # later than their search had estimated. The second pass records what it estimated.
 set tap_rows {}
 foreach pass {1 2} {
+  # Route globally before the second pass
+  # The placement estimate prices each gate's wire to its macro pin at M4's resistance, while the
+  # router lays the north row's 86 to 92 um channel wires on M7, so those pins came out 10 to 15 ps
+  # later than extracted. Once the design is routed globally, the estimate takes each net's layers
+  # from its global route, so the second pass judges the taps on those.
+  if {$pass == 2} {
+    estimate_parasitics -placement
+    set placed_wires {}
+    foreach memory $memories {
+      lassign $memory pin gate_pin
+      dict set placed_wires [$pin getName] [expr {[get_property [get_pins [$pin getName]] arrival_max_rise] \
+        - [get_property [get_pins "[[$gate_pin getInst] getName]/GCLK"] arrival_max_rise]}]
+    }
+    global_route -allow_congestion
+    estimate_parasitics -placement
+    foreach memory $memories {
+      lassign $memory pin gate_pin
+      set routed_wire [expr {[get_property [get_pins [$pin getName]] arrival_max_rise] \
+        - [get_property [get_pins "[[$gate_pin getInst] getName]/GCLK"] arrival_max_rise]}]
+      puts [format "cts: %s gate wire %.1f ps on the global route, %.1f ps before it" \
+        [$pin getName] $routed_wire [dict get $placed_wires [$pin getName]]]
+    }
+  }
+
   foreach memory $memories {
     lassign $memory pin gate_pin root x mouth clock_y
     set inst [$pin getInst]

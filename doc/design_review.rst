@@ -7,7 +7,7 @@ was then fixed, and the fix stands in :doc:`specification` and
 :doc:`interface`. A second reading of the fixed plan gave the cases S1 to S5. Release 1.1,
 which gates the clock of every replay buffer macro, was reviewed against the
 released design (P1 to P4), and the review of release 1.0 gave the findings
-V1 to V5.
+V1 to V5. The review of release 1.1 gave W1 to W4, which release 1.2 fixes.
 
 The last column names the test or run that covers each case. Bench runs are
 named by their plusargs (``test=workload``), and the reset bench by its top
@@ -144,4 +144,33 @@ V4    The GDS was not byte-reproducible, because   minor    The GDS merge writes
                                                                                                      (``release-2``)
 V5    CI took 34.0 minutes against the aim of      minor    No cut made, since no report justified   ``ci-3``: 29.3 minutes on release
       about 30                                              one                                      1.1
+===== ============================================ ======== ======================================== =====================================
+
+Review of release 1.1
+---------------------
+
+===== ============================================ ======== ======================================== =====================================
+Case  Failing case                                 Severity Fix                                      Covered by
+===== ============================================ ======== ======================================== =====================================
+W1    Synthesis still warned that two reads in     minor    Both reads are selects over the offsets  the synthesis log of ``route-7``,
+      ``sct_window`` can pass the end of their              that occur (0 to 9, and lane offset 0),  which the synthesis target now fails
+      arrays, and the netlist kept logic for                with the assertions kept: 84,770 cells   on; the check fails on the log of
+      offsets that never occur                              against 87,497                           1.1; equivalence and every bench run
+W2    A mutant that holds the gate of one macro    serious  The testbench ``sct_macro_clock_tb``     sign-off's mutant check
+      open survived: no port shows it                       holds every macro's clock edges to the   (``signoff-8``); ``make
+                                                            accesses (Specification, Buffer),        macro-clock-bench-selftest`` fails
+                                                            judged against the chain's other         on the gate held open and held
+                                                            accesses and the write order; ``make     shut; ``make macro-clock`` in
+                                                            macro-clock`` joins ``make signoff``     ``make signoff``
+W3    The tap search rested on a correction of     minor    Every stage estimates from the kit's     ``make tap-compare`` on ``route-7``:
+      0.35 ps per um fitted to one layout, because          extraction rules, where it priced every  the 16 macros within -7.7 to +5.5 ps
+      the estimate put the north row's macro pins           wire at the signal figure of 32 ohm/um   of extraction, registers within
+      51 to 80 ps late                                      against about 14 on M6 and M7, and the   10.1 ps; own check
+                                                            search's second pass takes the gate      ``macro_clock_offset``
+                                                            wires' layers from global routes (M7,
+                                                            not M4); the correction is gone
+W4    The flow read port paths 3.8 ps better to    minor    The flow picks the reference per corner  ``make correlate`` on ``route-7``
+      28 ps worse than sign-off, so the ECO aimed           as sign-off does and sets output delays  against ``signoff-8``; sign-off's
+      at 7 ps and missed it                                 from it; the ECO margin is 11 ps, for    slack check (``signoff-8``)
+                                                            7.7 ps of extraction difference left
 ===== ============================================ ======== ======================================== =====================================

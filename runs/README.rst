@@ -18,13 +18,15 @@ route-3 GDS            +24.6    0        +4.9    0        0       59,904
 route-4 GDS            +24.6    0        +5.0    0        0       59,904
 route-5 GDS            +2.7     0        +9.0    0        0       59,860
 route-6 GDS            +10.6    0        +7.6    0        0       59,813
+route-7 GDS            +14.7    0        +9.5    0        0       59,394
 ======= ============== ======== ======== ======= ======== ======= ==========
 
 synth-1 is at LANES = 2 and every later run at LANES = 1. The area is the
 cell area plus the macros. From route-2 on, timing and DRC are the sign-off
 command's figures: worst setup at SS and worst hold (FF) in function mode.
-Those of route-4 come from signoff-5, those of route-5 from signoff-6 and
-those of route-6 from signoff-7, the whole runs on each layout; those of route-2 and route-3 from signoff-1 and
+Those of route-4 come from signoff-5, those of route-5 from signoff-6,
+those of route-6 from signoff-7 and those of route-7 from signoff-8, the
+whole runs on each layout; those of route-2 and route-3 from signoff-1 and
 signoff-2.
 
 Records
@@ -78,7 +80,13 @@ Records
   power 72.7 mW (43.3 mW in the macros)
 * ``macro-clock-1.rst``: the replay buffer macros' clock edges on the workload
   run, and the check failing with one gate held open
-* ``signoff.csv``: the main figures of ``signoff-7``, written by ``signoff run
+* ``route-7.rst``: release 1.2, the window's reads in range, estimates from
+  the extraction rules, the memory taps judged on global routes, and the
+  route repair without threshold swaps
+* ``route-7.png``: the final layout of route-7
+* ``signoff-8.rst``: the whole run on route-7 with ``--record``, SIGNOFF PASS,
+  and the flow's timing beside it (``make correlate``)
+* ``signoff.csv``: the main figures of ``signoff-8``, written by ``signoff run
   --record`` for the record check of later whole runs
 * ``scan-shift-1.rst``: scan shift through every chain and the four-state
   check of the final netlist, each also seen to fail on a broken copy

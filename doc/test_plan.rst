@@ -4,13 +4,15 @@ Test plan
 ``sct`` is verified at its ports by two testbenches of the top module. The
 main testbench (``tb/sct_tb.sv``) checks the function bit-exact against the
 model, and the reset testbench (``tb/sct_reset_tb.sv``) checks the resets, the
-register port and the credits. Each run is one entry of plusargs and is named
+register port and the credits. A third testbench (``tb/sct_macro_clock_tb.sv``)
+runs the main one and also watches the replay buffer macros' pins (see Checks
+beside the testbenches). Each run is one entry of plusargs and is named
 after it (``test=traffic``). A run prints its progress and passes when its last
 line is ``BENCH PASS``, with no ``BENCH FAIL``, error or failed assertion
 before it.
 
-The sign-off command runs both testbenches in Verilator, the main one in its
-bench and gate-level checks and both in the coverage and mutant checks.
+The sign-off command runs the testbenches in Verilator, the main one in its
+bench and gate-level checks and all three in the coverage and mutant checks.
 ``make sim`` runs every entry in the simulator from the four-state start, and
 ``make sim-random`` runs them from three random two-state start states.
 

@@ -10,10 +10,10 @@ at the top. The ports and registers themselves are specified in the Interface
 specification.
 
 Each figure names the run that measured it, with the run names of the Runs
-document. The delivered layout is ``route-6``, in which every replay buffer
+document. The delivered layout is ``route-7``, in which every replay buffer
 macro is clocked through a clock gate of its own. Its figures come from
-``signoff-7``, the whole sign-off run on ``route-6``, which ended in SIGNOFF
-PASS, and from the flow's own measurements of ``route-6``.
+``signoff-8``, the whole sign-off run on ``route-7``, which ended in SIGNOFF
+PASS, and from the flow's own measurements of ``route-7``.
 
 Outline and pins
 ----------------
@@ -40,7 +40,7 @@ register port, which is why the north and south pins all stand east of x =
                      south, M5: clocks, resets, scan, cfg_*  (x 313.64 to 372.25)
 
 Every signal pin is a 0.024 x 0.24 um shape at the die edge, on the layer's
-48 nm track grid. Positions are from the final DEF of ``route-6`` (the same
+48 nm track grid. Positions are from the final DEF of ``route-7`` (the same
 as in ``route-4``), in um from the south-west corner.
 
 ====== ===== ============================================ ================= =======
@@ -95,28 +95,29 @@ sparser grid feeds fewer points and the block's drop rises.
 
 The requirements allow a static drop of 2% of the supply per rail, divided
 between the levels because their drops add. Power and drop were analysed in
-``signoff-7`` on ``route-6``, with every feed point at an ideal supply and the
+``signoff-8`` on ``route-7``, with every feed point at an ideal supply and the
 power of the workload run at the typical corner (0.70 V).
 
 ============================== =========================== =============
 Figure                         Value                       Run
 ============================== =========================== =============
-Block power, workload run      72.7 mW, 43.3 mW of it in   ``signoff-7``
+Block power, workload run      71.5 mW, 43.3 mW of it in   ``signoff-8``
                                the macros
-Static drop on VDD             5.09 mV, 0.73%              ``signoff-7``
-Static drop on VSS             5.52 mV, 0.79%              ``signoff-7``
-Left to the top's grid         1.21% per rail, about 8 mV  ``signoff-7``
-                               at 0.70 V
+Static drop on VDD             4.45 mV, 0.64%              ``signoff-8``
+Static drop on VSS             4.36 mV, 0.62%              ``signoff-8``
+Left to the top's grid         1.36% per rail, about       ``signoff-8``
+                               9.5 mV at 0.70 V
 ============================== =========================== =============
 
-Your grid, package and supply must therefore stay within 1.21% per rail from
+Your grid, package and supply must therefore stay within 1.36% per rail from
 the source to the feed points, at the block's current.
 
 The macros' 43.3 mW holds the allowance of 2.5 mW per macro that the IR
 analysis takes for each of them (40.0 mW). The rest is their leakage, their
 gated clock edges and their pins' switching. Release 1.0, with the macro
 clocks ungated, drew 132.3 mW, 102.8 mW of it in the macros. A macro whose
-gate stayed open would add 3.77 mW. The drops are higher than in release 1.0
+gate stayed open would add 3.77 mW (``macro-clock-1``). The drops are lower
+than in release 1.1 (5.5 mV) and slightly higher than in release 1.0
 (4.0 mV), and the largest sit at leaf buffers of the ``core_clk`` tree.
 
 Clocks
@@ -124,22 +125,22 @@ Clocks
 
 Both clock pins are on the south edge, and each tree starts right there. The
 late arrival of the rising edge at the block's sinks, counted from the clock
-pin, was measured on the final layout of ``route-6`` by ``flow/measure.tcl``
+pin, was measured on the final layout of ``route-7`` by ``flow/measure.tcl``
 (in ps). The same trees serve shift mode.
 
 ========== ====== ============= ========== ============= ==========
 Clock      Corner Earliest sink Earliest   Mean of all   Latest
                                 register   sinks         register
 ========== ====== ============= ========== ============= ==========
-core_clk   SS     216.1 (macro) 269.2      283.3         302.1
-core_clk   FF     151.8 (macro) 181.3      194.2         210.9
-cfg_clk    SS     63.0          63.0       64.2          64.9
-cfg_clk    FF     37.9          37.9       39.2          39.9
+core_clk   SS     232.6 (macro) 255.7      273.5         296.1
+core_clk   FF     157.5 (macro) 167.2      182.1         204.7
+cfg_clk    SS     63.8          63.8       64.5          64.9
+cfg_clk    FF     38.2          38.2       39.0          39.4
 ========== ====== ============= ========== ============= ==========
 
-``core_clk`` reaches 15,215 registers and 16 macros, ``cfg_clk`` 83 registers.
-The register skew of ``core_clk`` is 32.9 ps at SS and 29.6 ps at FF
-(``route-6``).
+``core_clk`` reaches 15,211 registers and 16 macros, ``cfg_clk`` 83 registers.
+The register skew of ``core_clk`` is 40.5 ps at SS and 37.4 ps at FF
+(``route-7``).
 
 Each macro is clocked through a clock gate of its own (ICGx8DC) at the mouth
 of its pin channel, so the macro sees an edge only in a cycle in which it is
@@ -149,34 +150,34 @@ high. The figures above are taken at the macro clock pins, behind the gates.
 The port budgets count from the register nearest the mean clock arrival, which
 sign-off picks at each corner. The sign-off command takes each register's
 arrival midway between early and late, which is why its mean lies below the
-late arrivals above. Means and reference registers are those of ``signoff-7``.
+late arrivals above. Means and reference registers are those of ``signoff-8``.
 
 ========== ====== ============ ===========================================
 Clock      Corner Mean arrival Reference register
 ========== ====== ============ ===========================================
-core_clk   SS     264.7 ps     ``u_regs.den_floor[16]``
-core_clk   TT     210.2 ps     ``u_estimator.snap_floor[11]``
-core_clk   FF     182.6 ps     ``g_chain[1].g_lane[0].u_lane.g_component[1].product[1][3][17]``
-cfg_clk    SS     59.0 ps      ``u_cfg_port.cfg_rdata[2]``
-cfg_clk    TT     44.1 ps      ``u_cfg_port.cfg_rdata[2]``
-cfg_clk    FF     36.3 ps      ``u_cfg_port.cfg_rdata[25]``
+core_clk   SS     255.8 ps     ``u_estimator.snap_s2[8]``
+core_clk   TT     200.2 ps     ``g_chain[0].g_lane[0].u_lane.g_component[1].product[3][2][18]``
+core_clk   FF     171.6 ps     ``g_stream[1].u_decision.g_entry[5].stored[50]``
+cfg_clk    SS     60.7 ps      ``u_cfg_port.wdata_held[19]``
+cfg_clk    TT     44.9 ps      ``u_cfg_port.wdata_held[0]``
+cfg_clk    FF     36.7 ps      ``u_cfg_port.wdata_held[13]``
 ========== ====== ============ ===========================================
 
 Balance your tree so that the registers that exchange data with the block see
 the edge when the block's registers do on average. In other words, give the
-block's clock pin an insertion delay of 265 ps at SS and 183 ps at FF for
-``core_clk``, and 59 ps and 36 ps for ``cfg_clk``, 15 and 6 ps less for
-``core_clk`` than in release 1.0. An error in this balance moves straight into one side of
-every port budget. On ``route-6`` the 293 port registers of ``core_clk`` lie
-within 13.8 ps of the mean at SS and 14.3 ps at FF, and the 75 of ``cfg_clk``
-within 1.0 ps (``signoff-7``). That spread is already inside the block's
+block's clock pin an insertion delay of 256 ps at SS and 172 ps at FF for
+``core_clk``, and 61 ps and 37 ps for ``cfg_clk``, 9 and 11 ps less for
+``core_clk`` than in release 1.1. An error in this balance moves straight into one side of
+every port budget. On ``route-7`` the 294 port registers of ``core_clk`` lie
+within 25.3 ps of the mean at SS and 24.7 ps at FF, and the 75 of ``cfg_clk``
+within 0.7 ps (``signoff-8``). That spread is already inside the block's
 share.
 
 Do not balance against the earliest sink. The earliest ``core_clk`` sinks are
 the replay buffer macros, which the tree clocks early on purpose, because the
 macro read is the longest path into the read gather. They lead the earliest
-register by 53.1 ps at SS and 29.5 ps at FF, and the latest macro is still
-40.8 ps (SS) and 24.9 ps (FF) ahead of the latest register (``route-6``). No
+register by 23.0 ps at SS and 9.8 ps at FF, and the latest macro is still
+26.4 ps (SS) and 18.5 ps (FF) ahead of the latest register (``route-7``). No
 macro pin is on a port path.
 
 Port budgets
@@ -188,22 +189,22 @@ straight from a flip-flop. The share of the period outside the block is set in
 nearest the mean clock arrival, with a minimum of 0 in every case. Inside is
 what is left of the period after that share and the 21 ps setup uncertainty,
 for the path between the pin and its first or last register. The slacks are the
-worst of each group at ``signoff-7`` (setup at SS, hold at FF).
+worst of each group at ``signoff-8`` (setup at SS, hold at FF).
 
 ================== ======= ======== ======== ======== ========= ====================
 Ports              Dir     Outside  Outside  Inside   Setup SS  Hold FF
                            share    (ps)     (ps)     (ps)      (ps)
 ================== ======= ======== ======== ======== ========= ====================
-``adcN_*``         in      45%      321.3    371.7    +77.4     +21.3
-``fftN_ready``     in      40%      285.6    407.4    +34.2     +30.8
-``fftN_*``         out     40%      285.6    407.4    +158.3    +62.8
-``dmN_*``          in      65%      464.1    228.9    +10.6     +17.9
-``dmN_credit``     out     65%      464.1    228.9    +99.8     +40.4
-``cfg_*``          in      50%      2,500    2,479    +2,354.9  +9.9
-``cfg_ack``,       out     50%      2,500    2,479    +2,270.9  +61.3
+``adcN_*``         in      45%      321.3    371.7    +107.7    +19.2
+``fftN_ready``     in      40%      285.6    407.4    +26.2     +23.0
+``fftN_*``         out     40%      285.6    407.4    +112.2    +71.9
+``dmN_*``          in      65%      464.1    228.9    +14.7     +14.1
+``dmN_credit``     out     65%      464.1    228.9    +91.4     +42.4
+``cfg_*``          in      50%      2,500    2,479    +2,349.9  +12.1
+``cfg_ack``,       out     50%      2,500    2,479    +2,265.7  +61.2
 ``cfg_rdata``
-``scan_in``        in      50%      357.0    336.0    +48.8     +15.0
-``scan_out``       out     50%      357.0    336.0    +80.2     +51.2
+``scan_in``        in      50%      357.0    336.0    +72.2     +11.2
+``scan_out``       out     50%      357.0    336.0    +59.7     +54.6
 ================== ======= ======== ======== ======== ========= ====================
 
 The scan rows are those of function mode and give the ``core_clk`` chains 0 to
@@ -215,9 +216,9 @@ straight from the output FIFO's flip-flops, the credit flip-flop and the
 register port's acknowledge and read data flip-flops.
 
 Because every minimum delay is 0, an input must not change before the block's
-mean clock arrival, and the hold margin at the input pins is 15 to 31 ps at
+mean clock arrival, and the hold margin at the input pins is 11 to 23 ps at
 FF. Fix hold on your side of these ports. The decision inputs have only
-10.6 ps of setup slack at SS, so keep to their share. Sign-off drives every input with
+14.7 ps of setup slack at SS, so keep to their share. Sign-off drives every input with
 ``BUFx4_ASAP7_75t_R`` and loads every output with 4 fF, so a weaker driver or a
 heavier load needs its own timing.
 
@@ -313,13 +314,14 @@ Scan
 ``scan_en`` high shifts every chain and opens every clock gate, the gates of
 the replay buffer macros included. In function mode it must be low. Chain k
 runs from ``scan_in[k]`` to ``scan_out[k]``. The chains were stitched by
-location in the placement of ``route-6``, and the scan shift check passed on
+location in the placement of ``route-7``, and the scan shift check passed on
 its final netlist.
 
 ======== ============ ======================== ==================================
 Chains   Clock        Flip-flops               Shift
 ======== ============ ======================== ==================================
-0 to 14  ``core_clk`` 1,013 each               inverts the pattern (QN, odd length)
+0 to 10  ``core_clk`` 1,013 each               inverts the pattern (QN, odd length)
+11 to 14 ``core_clk`` 1,012 each               does not invert (QN, even length)
 15       ``cfg_clk``  80                       does not invert
 ======== ============ ======================== ==================================
 
@@ -327,12 +329,12 @@ In shift the macros see every edge, and their enable, write and address
 inputs come from the function logic as in function mode, so the contents of
 the replay buffer are undefined after a scan load.
 
-The chains hold 15,275 flip-flops in all. The 23 asynchronous flip-flops of
+The chains hold 15,271 flip-flops in all. The 23 asynchronous flip-flops of
 the reset synchronizers are in no chain (``scan-shift-1``). Shift runs at 100
 MHz, a 10 ns period on both clocks (``constraints/sct_shift.sdc``), with
 ``scan_en`` held high and the same port shares as function mode, so
 ``scan_in`` and ``scan_out`` have 5 ns outside. Shift mode met setup with 3.26
-ns of slack at SS and hold with 7.6 ps at FF (``signoff-7``). Sign-off holds
+ns of slack at SS and hold with 9.5 ps at FF (``signoff-8``). Sign-off holds
 ``scan_en`` constant in each mode, so its own switching between shift and
 capture is not timed.
 
@@ -357,8 +359,8 @@ clocks, parasitics from the final routes and the block's own constraints:
 * From ``core_rst_n`` a maximum delay of one ``core_clk`` period, and from
   ``cfg_rst_n`` one ``cfg_clk`` period (5 ns), with ``-ignore_clock_latency``
   and no hold check. Each pin reaches only its own synchronizer. The
-  ``core_rst_n`` path inside the block takes 363 ps at SS, with 350.8 ps of
-  slack (``signoff-7``).
+  ``core_rst_n`` path inside the block takes 234 ps at SS, with 483.9 ps of
+  slack (``signoff-8``).
 * The port budgets of the section above, against the register nearest the
   mean clock arrival.
 
@@ -375,14 +377,14 @@ read one. Sign-off counts each port budget from the register of the port's
 clock that is nearest the mean clock arrival, and takes that register's late
 arrival for maximum delays and its early arrival for minimum delays. The
 hand-off files do the same with numbers, and each file's header names the
-register and its arrivals. On ``route-6`` the worst port of each interface
-read by the views lies within 5.9 ps of sign-off (``release-2``, against the
-release run), reading setup up to 5.9 ps better (``adc0_start`` at SS) and
-hold up to 3.7 ps better (``adc0_q[3]`` at FF). The difference comes from the
+register and its arrivals. On ``route-7`` the worst port of each interface
+read by the views lies within 9.6 ps of sign-off (``release-3``). The views read setup up to 2.6 ps better
+(``dm0_valid`` at FF) and up to 9.6 ps worse (``adc1_q[1]`` at SS), and hold
+up to 3.9 ps better (``adc0_i[6]`` at FF). The difference comes from the
 router's extraction, which the delivered SPEF carries. Keep 6 ps of extra
 setup and 5 ps of extra hold margin at the block's pins when you time it by
 its views. The worst port of each interface is in ``arcs.txt``; other ports
-were not compared on ``route-6``.
+were not compared on ``route-7``.
 
 Hand-off views
 --------------
@@ -392,8 +394,8 @@ Hand-off views
 and SHA-256 checksum, and ``make check_views`` reads the views back against
 the RTL ports and the final DEF. Before you use a set of views, check that the
 netlist's checksum in its ``MANIFEST`` is that of the layout you integrate
-(``route-6``: ``835b16a3c0da...``). Release 1.0 is ``route-5``
-(``1fff5c5386c9...``).
+(``route-7``: ``a376a69ad49a...``). Release 1.1 is ``route-6``
+(``835b16a3c0da...``) and release 1.0 is ``route-5`` (``1fff5c5386c9...``).
 
 =================== ================= ================================================
 View                File              Carries

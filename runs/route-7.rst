@@ -41,7 +41,9 @@ every register 23 to 39 ps late. The fitted correction of 0.35 ps per um hid
 part of that at the macros. Every stage now estimates from the kit's
 extraction rules, and the correction is gone.
 
-A first trial with the rules alone left the north row 6 to 17 ps high. The
+A first trial with the rules alone left the north row 6 to 17 ps high, and
+``make tap-compare`` failed its 15 ps bound on it (16.7 ps at macro 0 of chain
+0). The
 estimate priced each gate's 86 to 92 um channel wire at M4's resistance
 (20.3 ohm/um), while the router lays it on M7 (12.5 ohm/um); capacitance, the
 gate's slew and the cells after the tree stage agreed. The tree stage now

@@ -70,6 +70,11 @@ Records
   --release`` and ``make signoff`` from a clean checkout, both SIGNOFF PASS,
   the GDS rebuilt byte for byte, and the hand-off manifest
 * ``ci-3.rst``: ``.ci/run`` from a clean clone of release 1.1, 29.3 minutes
+* ``release-3.rst``: release 1.2 at commit ``a082ead``, ``signoff run
+  --release`` and ``make signoff`` from a clean checkout, both SIGNOFF PASS,
+  the GDS rebuilt byte for byte, and the hand-off manifest
+* ``ci-4.rst``: ``.ci/run`` from a clean clone of release 1.2, 27.1 minutes
+  beside a sign-off run
 * ``random-start-1.rst``: range assertions on the window's reads, the
   assertions kept off the first edge, and 140 random-start runs
 * ``route-6.rst``: release 1.1, a clock gate on every replay buffer macro, the

@@ -1,7 +1,18 @@
 # Matapedia-SCT function mode
 
 # Clocks
-set core_period 714
+# The core_clk period in ps is the variable CORE_PERIOD_PS, a Tcl global or an environment variable:
+# 714 for the 1.40 GHz grade and 666 for the 1.50 GHz grade. One layout is judged at both.
+if {[info exists ::CORE_PERIOD_PS]} {
+    set core_period $::CORE_PERIOD_PS
+} elseif {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+} else {
+    error "sct_func.sdc: CORE_PERIOD_PS is not set; give the core_clk period in ps (714 or 666)"
+}
+if {![string is double -strict $core_period] || $core_period <= 0} {
+    error "sct_func.sdc: CORE_PERIOD_PS is '$core_period', not a period in ps"
+}
 set cfg_period 5000
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]
@@ -47,11 +58,14 @@ set_output_delay {*}$core_outside -max [expr {0.40 * $core_period}] $fft_outputs
 set_output_delay {*}$core_outside -min 0 $fft_outputs
 
 # Demapper decisions and credits, north edge
+# The demapper's budget is top-level wire across the baseband, which a faster clock does not shorten:
+# 464 ps each way at either grade (65% of 714 ps, 69.7% of 666 ps).
+set dm_budget [expr {max(464.0, 0.65 * $core_period)}]
 set dm_inputs [get_ports {dm0_* dm1_*} -filter "direction == input"]
 set dm_outputs [get_ports {dm0_credit dm1_credit}]
-set_input_delay {*}$core_outside -max [expr {0.65 * $core_period}] $dm_inputs
+set_input_delay {*}$core_outside -max $dm_budget $dm_inputs
 set_input_delay {*}$core_outside -min 0 $dm_inputs
-set_output_delay {*}$core_outside -max [expr {0.65 * $core_period}] $dm_outputs
+set_output_delay {*}$core_outside -max $dm_budget $dm_outputs
 set_output_delay {*}$core_outside -min 0 $dm_outputs
 
 # Register port, south edge

@@ -10,6 +10,8 @@ endif
 export RESULTS ?= build/sct
 export NETLIST ?= build/sct/synth.v
 export SDC ?= constraints/sct_func.sdc
+# The flow closes at the 1.50 GHz grade; the 1.40 GHz grade judges the same layout at 714 ps
+export CORE_PERIOD_PS ?= 666
 export THREADS ?= 8
 export QT_QPA_PLATFORM = offscreen
 

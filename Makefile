@@ -20,6 +20,7 @@ include flow/views.mk
 include tests/sim/random_starts.mk
 include tests/power/macro_clock.mk
 include tests/sim/macro_clock_tb.mk
+include tests/rtl/output_depth.mk
 
 .PHONY: all ci model lint bench lock synth early-synth early signoff check_power_sources routed_signoff
 
@@ -71,7 +72,8 @@ routed_signoff: $(RESULTS)/final.odb
 # Whole sign-off on a layout rebuilt to GDS, then the project's own checks
 # Every own check runs even where sign-off or another check fails, and any failure fails the target.
 OWN_CHECKS_ALL := own-checks own-checks-selftest scan-shift scan-shift-selftest fourstate fourstate-final \
-	fourstate-final-selftest equiv-final macro-clock macro-clock-selftest macro-clock-bench-selftest
+	fourstate-final-selftest equiv-final macro-clock macro-clock-selftest macro-clock-bench-selftest \
+	output-depth-selftest
 
 SIGNOFF_FLAGS ?=
 

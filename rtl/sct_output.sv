@@ -2,6 +2,10 @@
 
 module sct_output
   import sct_pkg::*;
+#(
+  // Entries of the FIFO, a power of two; the design takes the package's depth
+  parameter int DEPTH = OUTPUT_DEPTH
+)
 (
   input  logic                      clk,
   input  logic                      rst,
@@ -21,27 +25,45 @@ module sct_output
 );
 
   localparam int BEAT_BITS = 2 * OUT_BITS * LANES + 2;
-  localparam int INDEX_BITS = $clog2(OUTPUT_DEPTH);
-  localparam int COUNT_BITS = $clog2(OUTPUT_DEPTH + 1);
+  localparam int INDEX_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
-  // Beats that can still arrive after space_ok was last sampled high: every
-  // advance decided in the last WINDOW_LATENCY + LANE_LATENCY + 1 cycles, and
-  // the one decided in the cycle that samples the flag.
-  localparam int IN_FLIGHT = WINDOW_LATENCY + LANE_LATENCY + 2;
-  localparam logic [COUNT_BITS-1:0] SPACE_LIMIT = COUNT_BITS'(OUTPUT_DEPTH - IN_FLIGHT);
+  // Entries left when every beat in flight has arrived (OUTPUT_IN_FLIGHT in
+  // sct_pkg counts them). The flag is raised while the FIFO holds at most
+  // this many beats.
+  localparam int SPACE = DEPTH - OUTPUT_IN_FLIGHT;
+  localparam logic [COUNT_BITS-1:0] SPACE_LIMIT = COUNT_BITS'(SPACE);
+
+  // Elaboration checks
+  // Below a space limit of 1 the flag never rises, or wraps and lets the FIFO
+  // overflow while the FFT holds ready low.
+  if (SPACE < 1) begin : g_too_shallow
+    $fatal(1, "sct_output: DEPTH %0d leaves a space limit of %0d beats below the %0d in flight; at least 1 is needed",
+           DEPTH, SPACE, OUTPUT_IN_FLIGHT);
+  end
+  if (DEPTH != (1 << INDEX_BITS)) begin : g_not_power_of_two
+    $fatal(1, "sct_output: DEPTH %0d is not a power of two, which the wrapping pointers need", DEPTH);
+  end
 
   logic [INDEX_BITS-1:0] write_index;
   logic [INDEX_BITS-1:0] read_index;
   logic [COUNT_BITS-1:0] count;
   logic [COUNT_BITS-1:0] count_next;
+  logic [COUNT_BITS-1:0] count_pushed;
   logic                  pop;
-  logic [BEAT_BITS-1:0]  storage [OUTPUT_DEPTH];
+  logic [BEAT_BITS-1:0]  storage [DEPTH];
 
   assign pop = count != '0 && (!fft_valid || fft_ready);
   assign count_next = count + COUNT_BITS'(beat_valid) - COUNT_BITS'(pop);
 
+  // The space flag counts the beats held after this cycle's write but before
+  // its pop. fft_ready must act on the pop and the port registers in its own
+  // cycle, or a beat is shown twice; kept off the flag, it reaches only those.
+  // A pop in the cycle leaves the flag one beat on the safe side.
+  assign count_pushed = count + COUNT_BITS'(beat_valid);
+
   // Storage, one gate per entry
-  for (genvar e = 0; e < OUTPUT_DEPTH; e++) begin : g_entry
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic entry_clk;
 
     sct_clock_gate entry_gate (
@@ -77,7 +99,7 @@ module sct_output
       end
 
       count <= count_next;
-      space_ok <= count_next <= SPACE_LIMIT;
+      space_ok <= count_pushed <= SPACE_LIMIT;
     end
   end
 
@@ -115,6 +137,6 @@ module sct_output
 
   // Check the in-flight bound
   no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !$past(started) || !beat_valid || count != COUNT_BITS'(OUTPUT_DEPTH) || pop);
+    !$past(started) || !beat_valid || count != COUNT_BITS'(DEPTH) || pop);
 
 endmodule

@@ -78,9 +78,21 @@ package sct_pkg;
   localparam int SHIFT_MAX = (LANES * 17) / 8 + 1;
   localparam int LANE_OFFSET_MAX = (LANES > 1) ? ((LANES - 1) * 17) / 8 + 1 : 0;
   localparam int TAP_SPAN = LANE_OFFSET_MAX + TAPS;
+  // Every register stage from the timing accumulator's advance to the output
+  // FIFO's write is counted in WINDOW_LATENCY or LANE_LATENCY, because the
+  // FIFO's space flag must allow for each beat still on its way.
   localparam int WINDOW_LATENCY = 1;
   localparam int LANE_LATENCY = 9;
-  localparam int OUTPUT_DEPTH = 16;
+  // Beats that can still reach the output FIFO after its space flag was last
+  // sampled high: every advance decided in the last WINDOW_LATENCY +
+  // LANE_LATENCY + 1 cycles, and the one decided in the cycle that samples it.
+  localparam int OUTPUT_IN_FLIGHT = WINDOW_LATENCY + LANE_LATENCY + 2;
+  // The FIFO keeps at least this many entries beyond the beats in flight (its
+  // space limit), so that the advance does not stall while the FFT takes every
+  // beat. The depth is the power of two that keeps it; sct_output fails
+  // elaboration where a depth leaves a space limit below 1.
+  localparam int OUTPUT_SPACE_MIN = 4;
+  localparam int OUTPUT_DEPTH = 1 << $clog2(OUTPUT_IN_FLIGHT + OUTPUT_SPACE_MIN);
   // Keep the advance-to-port latency here although no unit reads it, because
   // the interface figures and the testbench's latency measurement use it.
   /* verilator lint_off UNUSEDPARAM */

@@ -1,25 +1,32 @@
 # Timing ECO on the routed design, fill and final views
 
-source [file join [file dirname [info script]] setup.tcl]
+set flow_dir [file dirname [info script]]
+source [file join $flow_dir setup.tcl]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 set block [ord::get_db_block]
-set rules [file join $platform rcx_patterns.rules]
 set report [file join $results eco_timing.rpt]
-set rounds 3
+set rounds 4
 
 # Setup margin of the repair rounds
-# The margin is the 3 ps kept in hand plus 8 ps, because this extraction reads the long wires of some
-# port paths up to 7.7 ps faster than sign-off's (scan_out and adc_in on route-6), while the two
-# timers agree within 0.3 ps on the same parasitics.
-set setup_margin 11.0
+# The margin is the 3 ps kept in hand plus 2 ps, because the router's timer and sign-off's agree
+# within 0.45 ps of setup on the same parasitics (route-7 at 666 ps).
+set setup_margin 5.0
 
 # Extract the routed wires and time both corners on them
-# The router keeps its estimates until read_spef, so the extraction goes through a file.
+# The wires go out as DEF to the open extractor (flow/extract.tcl), which reads them as sign-off
+# does, and come back as SPEF.
 proc eco_extract {name} {
-  global results rules
+  global results flow_dir
+  set def [file join $results $name.extract.def]
   set spef [file join $results $name.spef]
-  extract_parasitics -ext_model_file $rules
-  write_spef $spef
+  write_def $def
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  if {[catch {exec {*}$::env(EXTRACT) [file join $flow_dir extract.tcl] \
+        > [file join $results $name.extract.log] 2>@1} message]} {
+    error "eco: extraction of $name failed ($message), see [file join $results $name.extract.log]"
+  }
+  file delete $def
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
@@ -50,6 +57,100 @@ proc eco_print {label} {
       [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
   }
   puts "eco: $label, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+}
+
+# Put a repeater halfway along each memory output wire on a path short of the margin
+# Sign-off's extraction keeps a straight wire as one resistor with its load at the far end, so
+# a 330 um read wire from a memory pin (pins on the left edge) to the read gather took 245 ps
+# there, and timing repair does not buffer a net that a memory pin drives. Halving the wire
+# about halves its delay.
+proc eco_mend_memory_reads {setup_margin} {
+  set block [ord::get_db_block]
+  set done {}
+  set paths [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin -group_path_count 400 -endpoint_path_count 1]
+  foreach path $paths {
+    set output ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {![get_property $pin is_port] && [get_property $pin direction] eq "output"
+          && [string match fakeram* [get_property [get_property [$pin instance] cell] name]]} {
+        set output $pin
+        break
+      }
+    }
+    if {$output eq ""} {
+      continue
+    }
+    set net [get_nets -of_objects $output]
+    if {[dict exists $done [get_full_name $net]]} {
+      continue
+    }
+    dict set done [get_full_name $net] 1
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set db_net [$block findNet [get_full_name $net]]
+    set pin_box [[[$block findInst [get_full_name [$output instance]]] findITerm [get_name $output]] getBBox]
+    set from_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set from_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+    set to_x [expr {$sum_x / $count}]
+    set to_y [expr {$sum_y / $count}]
+
+    # Halfway along a route that leaves the pin across to the loads' row, then runs along it
+    # The point then lies among the loads' rows, not over a memory, so legalising keeps it there.
+    set dx [expr {$to_x - $from_x}]
+    set dy [expr {$to_y - $from_y}]
+    set half [expr {(abs($dx) + abs($dy)) / 2.0}]
+    if {abs($dy) >= $half} {
+      set x $to_x
+      set y [expr {$to_y - ($dy >= 0 ? 1 : -1) * (abs($dy) - $half)}]
+    } else {
+      set x [expr {$from_x + ($dx >= 0 ? 1 : -1) * ($half - abs($dy))}]
+      set y $to_y
+    }
+    set x [expr {$x / 1000.0}]
+    set y [expr {$y / 1000.0}]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -load_pins $loads -location [list $x $y] \
+      -buffer_name eco_read -net_name eco_read_net
+    puts [format "eco: %s of %s takes a repeater at (%.1f, %.1f) um, path slack %.1f ps" [get_full_name $output] \
+      [get_full_name $net] $x $y [get_property $path slack]]
+  }
+}
+
+proc eco_mend_hold {setup_margin} {
+  set paths [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 50 -endpoint_path_count 1]
+  foreach path $paths {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set hold [expr {[get_property $path slack] * 1e12}]
+    set setup [expr {[get_property $pin slack_max] * 1e12}]
+    set cell HB1xp67_ASAP7_75t_R
+    if {-$hold > 12.0} {
+      set cell HB2xp67_ASAP7_75t_R
+    }
+    if {$setup < $setup_margin - 2.5 * $hold + 10.0} {
+      puts [format "eco: %s keeps hold %.1f ps, its setup slack %.1f ps takes no delay cell" [get_full_name $pin] $hold $setup]
+      continue
+    }
+    lassign [[[ord::get_db_block] findInst [get_full_name [$pin instance]]] getLocation] x y
+    unset_dont_use $cell
+    insert_buffer -buffer_cell $cell -load_pins [list $pin] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name eco_hold -net_name eco_hold_net
+    set_dont_use $cell
+    puts [format "eco: %s had hold %.1f ps and setup %.1f ps, now behind a %s" [get_full_name $pin] $hold $setup $cell]
+  }
 }
 
 # Record each instance's master and place
@@ -113,10 +214,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
   unset_dont_use {HB*xp67_ASAP7*}
   repair_design -slew_margin 20 -cap_margin 20
   set_dont_use {HB*xp67_ASAP7*}
+  eco_mend_memory_reads $setup_margin
   repair_timing -setup -setup_margin $setup_margin
   unset_dont_use {HB*xp67_ASAP7*}
   repair_timing -hold -hold_margin 3
   set_dont_use {HB*xp67_ASAP7*}
+
+  # Put a delay cell in front of each pin that hold repair left
+  # Repair gives up on some endpoints (RSZ-0064), such as a lane path through full adders whose
+  # arcs have negative delays at the fast corner, which kept -9 ps at 666 ps. A delay cell costs
+  # about 2.5 times its fast delay at the slow corner, so a pin takes one only where setup allows.
+  eco_mend_hold $setup_margin
 
   # Legalise the changed cells only
   set changed {}

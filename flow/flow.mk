@@ -13,6 +13,8 @@ export SDC ?= constraints/sct_func.sdc
 # The flow closes at the 1.50 GHz grade; the 1.40 GHz grade judges the same layout at 714 ps
 export CORE_PERIOD_PS ?= 666
 export THREADS ?= 8
+# Extraction for the ECO, by the open OpenROAD build that sign-off's extraction also uses
+export EXTRACT ?= openroad -no_init -no_splash -exit
 export QT_QPA_PLATFORM = offscreen
 
 SHELL := /bin/bash
@@ -72,7 +74,7 @@ $(RESULTS)/routed.odb: $(FLOW_DIR)/route.tcl $(RESULTS)/cts.odb $(SETUP) $(SDC)
 	INPUT_DB=$(RESULTS)/cts.odb $(PNR) $(FLOW_DIR)/route.tcl 2>&1 | tee $(RESULTS)/route.log; test $${PIPESTATUS[0]} -eq 0
 
 # Timing ECO on the extracted routes, fill, final database, DEF and netlist
-$(RESULTS)/final.odb: $(FLOW_DIR)/eco.tcl $(RESULTS)/routed.odb $(SETUP) $(SDC)
+$(RESULTS)/final.odb: $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(RESULTS)/routed.odb $(SETUP) $(SDC)
 	INPUT_DB=$(RESULTS)/routed.odb $(PNR) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(RESULTS)/eco.log; test $${PIPESTATUS[0]} -eq 0
 
 # GDS merge with the cells' layouts

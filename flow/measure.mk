@@ -66,6 +66,40 @@ correlate: $(RESULTS)/final.odb flow/correlate.tcl scripts/correlate.py
 	  SDC=constraints/sct_func.sdc $(PNR) flow/correlate.tcl 2>&1 | tee $(CORRELATE_DIR).log; test $${PIPESTATUS[0]} -eq 0
 	python3 scripts/correlate.py $(CORRELATE_DIR)/final.tsv $(SIGNOFF_RUN) | tee $(CORRELATE_DIR)/table.rst
 
+# Setup endpoints below SLACK_MAX_PS at the slow corner, classed by register and path type
+# PATHS_LAYOUT and PARASITICS name the layout and its SPEF, such as sign-off's of the same layout.
+PATHS_LAYOUT ?= $(RESULTS)/final.odb
+SLACK_MAX_PS ?= 10
+PATHS_DIR = $(RESULTS)/paths
+
+.PHONY: path-classes port-paths
+path-classes: flow/paths.tcl scripts/path_classes.py
+	@test -f $(PATHS_LAYOUT) || { echo "path-classes: $(PATHS_LAYOUT) does not exist"; exit 1; }
+	@test -f $(PARASITICS) || { echo "path-classes: PARASITICS must name a SPEF file"; exit 1; }
+	@mkdir -p $(PATHS_DIR)
+	INPUT_DB=$(PATHS_LAYOUT) SDC=constraints/sct_func.sdc PATHS_OUT=$(PATHS_DIR)/endpoints.tsv \
+	  $(PNR) flow/paths.tcl 2>&1 | tee $(PATHS_DIR)/endpoints.log; test $${PIPESTATUS[0]} -eq 0
+	python3 scripts/path_classes.py $(PATHS_DIR)/endpoints.tsv --top 60 | tee $(PATHS_DIR)/classes.txt
+
+# Parts of the demapper input paths: reference arrival, port delay, path, capture arrival, library time
+PORT_PATTERNS ?= dm0_* dm1_*
+port-paths: flow/port_paths.tcl
+	@test -f $(PATHS_LAYOUT) || { echo "port-paths: $(PATHS_LAYOUT) does not exist"; exit 1; }
+	@test -f $(PARASITICS) || { echo "port-paths: PARASITICS must name a SPEF file"; exit 1; }
+	@mkdir -p $(PATHS_DIR)
+	INPUT_DB=$(PATHS_LAYOUT) SDC=constraints/sct_func.sdc PORTS="$(PORT_PATTERNS)" PORT_PATHS_OUT=$(PATHS_DIR)/ports.tsv \
+	  $(PNR) flow/port_paths.tcl 2>&1 | tee $(PATHS_DIR)/ports.log; test $${PIPESTATUS[0]} -eq 0
+
+# Clock arrivals along the core_clk tree and where the register and port skew arise
+# PARASITICS names a SPEF, or is estimate for the router's estimate; DETACH_FEEDS takes the memory
+# feeds off the tree in the estimate.
+.PHONY: skew-tree
+skew-tree: flow/skew_tree.tcl scripts/skew_tree.py
+	@test -f $(PATHS_LAYOUT) || { echo "skew-tree: $(PATHS_LAYOUT) does not exist"; exit 1; }
+	INPUT_DB=$(PATHS_LAYOUT) SDC=constraints/sct_func.sdc $(PNR) flow/skew_tree.tcl 2>&1 \
+	  | tee $(RESULTS)/skew_tree.log; test $${PIPESTATUS[0]} -eq 0
+	python3 scripts/skew_tree.py $(RESULTS)/skew_tree/tree.tsv | tee $(RESULTS)/skew_tree/analysis.txt
+
 # Memory tap estimates against the extracted final layout
 # TAP_LAYOUT can name an earlier layout of the same run, such as its routed.odb.
 TAP_LAYOUT ?= $(RESULTS)/final.odb

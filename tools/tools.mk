@@ -34,15 +34,17 @@ $(SYNTH_NETLIST): tools/synth.tcl constraints/sct_func.sdc design.json $(RTL_FIL
 	@grep -h "FLOW-040" $(SYNTH_REPORTS)/synth.log
 	@$(MAKE) --no-print-directory synth-log-check
 
-# Range warnings in the synthesis log
+# Range warnings and errors in the synthesis log
 # SV-276 marks a read that can pass the end of its array, where the netlist may take any value.
-# A hand-off log carries none, so the netlist is deleted when one appears.
+# A hand-off log carries none, so the netlist is deleted when one appears. Synthesis goes on after
+# some errors, such as a word-level reference for the equivalence checker that was not written.
 SYNTH_LOG ?= $(SYNTH_REPORTS)/synth.log
 .PHONY: synth-log-check
 synth-log-check:
 	@test -s $(SYNTH_LOG) || { echo "synthesis: no log at $(SYNTH_LOG)"; exit 1; }
 	@grep -q "FLOW-040" $(SYNTH_LOG) || { echo "synthesis: $(SYNTH_LOG) has no FLOW-040 summary, so it did not finish"; exit 1; }
 	@if grep -h "SV-276" $(SYNTH_LOG); then echo "synthesis: $(SYNTH_LOG) has a read that can pass the end of its array"; exit 1; fi
+	@if grep -a -h "^ERROR:" $(SYNTH_LOG); then echo "synthesis: $(SYNTH_LOG) reports an error, such as a reference that was not written"; exit 1; fi
 	@echo "synthesis: no out-of-range read in $(SYNTH_LOG)"
 
 # Equivalence of the synthesized netlist with the RTL

@@ -64,10 +64,22 @@ check_power_sources: $(RESULTS)/final.odb
 	python3 scripts/power_sources.py --def $(RESULTS)/final.def --out $(RESULTS)/sct.power.toml
 	diff -u signoff/sct.power.toml $(RESULTS)/sct.power.toml
 
-# Slack and electrical limits on the final layout
-# The routing and ECO stages already stop on any router violation.
+# Slack and electrical limits on the final layout, at both grades
+# The routing and ECO stages already stop on any router violation. The 1.50 GHz run also judges its
+# lock and design description.
 routed_signoff: $(RESULTS)/final.odb
-	signoff run signoff/sct.toml --only slack,electrical -j 6 --out build/signoff/routed
+	@mkdir -p build/signoff
+	@status=0; \
+	( signoff run signoff/sct.toml --only slack,electrical -j 4 --out build/signoff/routed \
+	    > build/signoff/routed.log 2>&1; echo $$? > build/signoff/routed.rc ) & \
+	( signoff run signoff/sct_1500.toml --only lock,design,slack,electrical -j 4 --out build/signoff/routed_1500 \
+	    > build/signoff/routed_1500.log 2>&1; echo $$? > build/signoff/routed_1500.rc ) & \
+	wait; \
+	for name in routed routed_1500; do \
+	  cat build/signoff/$$name.log; \
+	  test "$$(cat build/signoff/$$name.rc 2>/dev/null)" = 0 || { echo "routed_signoff: $$name failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # Whole sign-off on a layout rebuilt to GDS, then the project's own checks
 # Every own check runs even where sign-off or another check fails, and any failure fails the target.
@@ -76,10 +88,23 @@ OWN_CHECKS_ALL := own-checks own-checks-selftest scan-shift scan-shift-selftest 
 	output-depth-selftest
 
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 7
+SIGNOFF_CONFIGS := sct sct_1500
 
+# Both grades are judged side by side, each in its own folder, and their logs follow in turn.
 signoff: $(RESULTS)/final.gds $(RESULTS)/final.png check_power_sources
+	@mkdir -p build/signoff
 	@status=0; \
-	signoff run signoff/sct.toml $(SIGNOFF_FLAGS) || status=1; \
+	for name in $(SIGNOFF_CONFIGS); do \
+	  ( signoff run signoff/$$name.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff/$$name.log 2>&1; \
+	    echo $$? > build/signoff/$$name.rc ) & \
+	done; \
+	wait; \
+	for name in $(SIGNOFF_CONFIGS); do \
+	  echo "signoff: signoff/$$name.toml"; \
+	  cat build/signoff/$$name.log; \
+	  test "$$(cat build/signoff/$$name.rc 2>/dev/null)" = 0 || { echo "signoff: signoff/$$name.toml FAILED"; status=1; }; \
+	done; \
 	for target in $(OWN_CHECKS_ALL); do \
 	  echo "signoff: own check $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: own check $$target FAILED"; status=1; }; \

@@ -53,10 +53,10 @@ own-checks-selftest:
 	@echo "own-checks-selftest: PASS"
 
 # Flow against sign-off timing on the final layout
-# SIGNOFF_RUN names the folder of a sign-off run on this same layout. PARASITICS is extract for the
-# ECO stage's own extraction, or a SPEF file, such as sign-off's, to compare the timers alone.
+# SIGNOFF_RUN names the folder of a sign-off run on this same layout. PARASITICS is the ECO stage's
+# extraction of the final layout by default, extract for the router's own, or another SPEF file.
 SIGNOFF_RUN ?= build/signoff/sct
-PARASITICS ?= extract
+PARASITICS ?= $(RESULTS)/final.spef
 CORRELATE_DIR = $(RESULTS)/correlate
 
 .PHONY: correlate
@@ -101,12 +101,13 @@ skew-tree: flow/skew_tree.tcl scripts/skew_tree.py
 	python3 scripts/skew_tree.py $(RESULTS)/skew_tree/tree.tsv | tee $(RESULTS)/skew_tree/analysis.txt
 
 # Memory tap estimates against the extracted final layout
-# TAP_LAYOUT can name an earlier layout of the same run, such as its routed.odb.
+# TAP_LAYOUT can name an earlier layout of the same run, such as its routed.odb, with TAP_SPEF=extract.
 TAP_LAYOUT ?= $(RESULTS)/final.odb
+TAP_SPEF ?= $(RESULTS)/final.spef
 
 .PHONY: tap-compare
 tap-compare: flow/tap_compare.tcl
 	@test -f $(TAP_LAYOUT) || { echo "tap-compare: $(TAP_LAYOUT) does not exist"; exit 1; }
 	@test -f $(RESULTS)/tap_search.tsv || { echo "tap-compare: $(RESULTS)/tap_search.tsv does not exist"; exit 1; }
-	INPUT_DB=$(TAP_LAYOUT) SDC=constraints/sct_func.sdc $(PNR) flow/tap_compare.tcl 2>&1 \
+	INPUT_DB=$(TAP_LAYOUT) TAP_SPEF=$(TAP_SPEF) SDC=constraints/sct_func.sdc $(PNR) flow/tap_compare.tcl 2>&1 \
 	  | tee $(RESULTS)/tap_compare.log; test $${PIPESTATUS[0]} -eq 0

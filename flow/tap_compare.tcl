@@ -37,17 +37,24 @@ if {[lsearch -index 0 $rows register] < 0} {
 }
 puts "tap_compare: [llength $rows] estimates from $estimates, layout $::env(INPUT_DB)"
 
-# Extract the routed wires
+# Read the extracted wires
+# TAP_SPEF is the ECO stage's extraction of the final layout, which is sign-off's, or extract for the
+# router's own extraction of an earlier layout.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
-set spef [file join $results tap_compare.spef]
-write_spef $spef
+set spef $::env(TAP_SPEF)
+if {$spef eq "extract"} {
+  extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
+  set spef [file join $results tap_compare.spef]
+  write_spef $spef
+}
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
-file delete $spef
+if {$::env(TAP_SPEF) eq "extract"} {
+  file delete $spef
+}
 
 # Compare each pin at both corners
 proc corner_arrival {pin corner} {

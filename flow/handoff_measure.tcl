@@ -46,6 +46,13 @@ set handle [open $out w]
 puts $handle "corner\t$tag"
 puts $handle "parasitics\t$::env(SPEF)"
 
+# Clock periods as the timer holds them
+foreach clock [all_clocks] {
+  set period [get_property $clock period]
+  puts $handle [format "period\t%s\t%.3f" [get_name $clock] $period]
+  puts [format "handoff_measure: %s period of %s %.1f ps" $tag [get_name $clock] $period]
+}
+
 # Mean arrival at the registers of each clock
 dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
   set total 0.0

@@ -7,6 +7,7 @@ set views [file join $results views]
 set logs [file join $views log]
 set_thread_count $::env(THREADS)
 file mkdir $views $logs
+puts "views: core_clk period $::env(CORE_PERIOD_PS) ps"
 
 # Read the Liberty of one corner
 # Each corner takes a session of its own, because a fast view written with both corners loaded keeps the slow minimum period.
@@ -64,7 +65,8 @@ foreach budget [list $core_outside $cfg_outside] {
 
 # Check that no port has a driving cell
 # The timing model would count a clock port's driver into every arc, and the top sets its own drivers.
-set effective [file join $logs views_$corner.sdc]
+set liberty $::env(LIBERTY)
+set effective [file join $logs views_[file rootname [file tail $liberty]].sdc]
 write_sdc -no_timestamp $effective
 set handle [open $effective]
 set driven [regexp -all -line {^\s*set_driving_cell\M} [read $handle]]
@@ -75,7 +77,6 @@ if {$driven} {
 puts "views: no port has a driving cell ($effective)"
 
 # Write the timing view
-set liberty [file join $views sct_$corner.lib]
 write_timing_model -corner $corner -library_name sct_$corner -cell_name sct $liberty
 puts "views: wrote $liberty"
 

@@ -19,8 +19,11 @@ SUPPLY_LAYER = "M7"
 SUPPLY_ABOVE = ["V7", "M8", "M9"]
 TECH_LEF = "asap7_tech_1x_201209.lef"
 VIEWS = {"gds": "sct.gds", "lef": "sct.lef", "liberty_ss": "sct_slow.lib", "liberty_ff": "sct_fast.lib",
-         "netlist": "sct.v", "spef": "sct.spef", "sdc_func": "sct_func.sdc", "sdc_shift": "sct_shift.sdc"}
-BUDGET_WORDS = re.compile(r"at_mean_arrival|mean_clock_arrival|reference_pin|/opt/signoff|^\s*source\b")
+         "netlist": "sct.v", "spef": "sct.spef", "sdc_shift": "sct_shift.sdc"}
+GRADE_VIEWS = {"sdc_func_{grade}": "sct_func_{grade}.sdc", "arcs_{grade}": "arcs_{grade}.txt"}
+BUDGET_WORDS = re.compile(r"at_mean_arrival|mean_clock_arrival|reference_pin|/opt/signoff|CORE_PERIOD_PS|^\s*source\b")
+# Port delays are written to 0.1 ps
+DELAY_ROUNDING = 0.051
 CREDIT_OUTPUTS = ["dm0_credit", "dm1_credit"]
 KIT_BUFFER = "BUFx2_ASAP7_75t_R"
 CLOCKS = ["core_clk", "cfg_clk"]
@@ -308,7 +311,73 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def check_manifest(folder, run, layout_sum):
+def grade_name(grade):
+    return f"{int(grade) / 1000:.2f} GHz"
+
+
+def read_signoff(path):
+    """Worst slack of each port in one sign-off timing folder, as an input's startpoint or an output's endpoint."""
+    slacks = {}
+    with open(path) as facts:
+        for line in facts:
+            words = line.rstrip("\n").split("\t")
+            if words[0] != "slack" or words[2] not in ("setup", "hold", "output setup", "output hold", "recovery"):
+                continue
+            side, port_end, slack, endpoint, startpoint = words[1], words[3], float(words[4]) * 1000, words[5], words[6]
+            port = endpoint if port_end == "1" else startpoint
+            key = (port, side)
+            if "/" not in port and (key not in slacks or slack < slacks[key]):
+                slacks[key] = slack
+    return slacks
+
+
+def read_signoff_period(path):
+    """core_clk period in ps that one sign-off timing folder was timed at, or None."""
+    with open(path) as facts:
+        for line in facts:
+            words = line.rstrip("\n").split("\t")
+            if words[:2] == ["sdc", "create_clock"] and "core_clk" in words and "-period" in words:
+                return float(words[words.index("-period") + 1]) * 1000
+    return None
+
+
+def read_budgets(path):
+    """Port delays, periods and uncertainty of the project constraints, as the timer wrote them back."""
+    budgets = {}
+    periods = {}
+    uncertainty = {}
+    with open(path) as sdc:
+        for line in sdc:
+            match = re.match(r"create_clock -name (\S+) -period ([-0-9.]+)", line)
+            if match:
+                periods[match.group(1)] = float(match.group(2))
+            match = re.match(r"set_clock_uncertainty -(setup|hold) ([-0-9.]+) (\S+)", line)
+            if match:
+                uncertainty[(match.group(3), match.group(1))] = float(match.group(2))
+            match = re.match(r"set_(input|output)_delay ([-0-9.]+) -clock \[get_clocks \{(\S+)\}\] -(max|min) .*"
+                             r"\[get_ports \{(\S+)\}\]$", line.strip())
+            if match:
+                direction, value, clock, side, port = match.groups()
+                budgets[(port, side)] = (clock, float(value))
+    return budgets, periods, uncertainty
+
+
+def read_measured(path):
+    """Periods and reference registers of one sta session on the final layout."""
+    table = {"corner": None, "period": {}, "reference": {}}
+    with open(path) as measured:
+        for line in measured:
+            words = line.rstrip("\n").split("\t")
+            if words[0] == "corner":
+                table["corner"] = words[1]
+            elif words[0] == "period":
+                table["period"][words[1]] = float(words[2])
+            elif words[0] == "reference":
+                table["reference"][words[1]] = (words[2], float(words[3]), float(words[4]))
+    return table
+
+
+def check_manifest(folder, run, layout_sum, grades):
     path = os.path.join(folder, "MANIFEST")
     if not os.path.isfile(path):
         report("manifest", False, f"{path} is missing")
@@ -330,7 +399,10 @@ def check_manifest(folder, run, layout_sum):
             listed[words[0]] = words[1:4]
     report("manifest", stated_sum == layout_sum,
            f"layout's final netlist SHA-256 {layout_sum[:12]}..., manifest gives {(stated_sum or 'none')[:12]}...")
-    for view, name in VIEWS.items():
+    expected = dict(VIEWS)
+    for grade in grades:
+        expected.update({view.format(grade=grade): name.format(grade=grade) for view, name in GRADE_VIEWS.items()})
+    for view, name in expected.items():
         if view not in listed:
             report("manifest", False, f"no {view} view listed")
             continue
@@ -343,12 +415,11 @@ def check_manifest(folder, run, layout_sum):
                f"{view} view {name} of run {listed_run} matches its checksum")
 
 
-def check_handoff_sdc(path, layout_sum):
+def check_handoff_sdc(name, path, layout_sum, grade=None, period=None):
     """Hand-off constraints that stand alone, with every port delay a number at each corner."""
-    name = f"handoff_sdc_{os.path.basename(path)}"
     if not os.path.isfile(path):
         report(name, False, f"{path} is missing")
-        return
+        return None
     progress(f"reading {path}")
     with open(path) as sdc:
         lines = sdc.read().splitlines()
@@ -388,10 +459,81 @@ def check_handoff_sdc(path, layout_sum):
     wanted = {(corner, clock) for corner in CORNER_TAGS.values() for clock in CLOCKS}
     report(name, named == wanted, f"reference register and arrivals named for {len(named & wanted)} of "
            f"{len(wanted)} clocks and corners" + (f"; missing {sorted(wanted - named)}" if wanted - named else ""))
+    return lines
 
 
-def check_arcs(path):
-    """Arcs table with every interface at both corners, and the views' slack within the bound of sign-off's."""
+def handoff_delays(lines):
+    """Port delays of the hand-off constraints as (corner, command, clock, side, value)."""
+    delays = []
+    corner = None
+    for line in lines:
+        match = re.match(r'if \{\$sct_corner eq "(\w+)"\} \{', line)
+        if match:
+            corner = match.group(1)
+        elif line == "}":
+            corner = None
+        match = re.match(r"\s*(set_input_delay|set_output_delay) -clock (\S+) -(max|min) (-?[0-9.]+) ", line)
+        if match and corner:
+            command, clock, side, value = match.groups()
+            delays.append((corner, command, clock, side, float(value)))
+    return delays
+
+
+def check_grade(grade, period, lines, measured, sdc_periods):
+    """One grade's constraints at its own period, with the budgets that sta read at that period."""
+    label = grade_name(grade)
+    stated = [line for line in lines[:6] if line.startswith("# Grade:")]
+    set_periods = [float(match.group(1)) for line in lines
+                   for match in [re.fullmatch(r"set core_period (-?[0-9.]+)", line.strip())] if match]
+    detail = (f"{label}: header '{stated[0][2:] if stated else 'none'}', set core_period "
+              f"{'/'.join(f'{value:g}' for value in set_periods) or 'none'}")
+    read = {corner: value for corner, value in sdc_periods.items()}
+    detail += ", sta reads core_clk at " + (", ".join(f"{value:g} ps at {corner}" for corner, value in sorted(read.items()))
+                                           or "no corner")
+    report("grade_period", bool(stated) and f"core_clk period {period:g} ps" in stated[0]
+           and set_periods == [period] and len(read) == 2
+           and all(abs(value - period) < 0.001 for value in read.values()),
+           detail + f", against {period:g} ps")
+
+    # Budgets of the grade's sta sessions
+    for corner, (table, budgets, periods) in sorted(measured.items()):
+        report("grade_period", abs(table["period"].get("core_clk", -1) - period) < 0.001
+               and abs(periods.get("core_clk", -1) - period) < 0.001,
+               f"{label}: the {corner} session measured core_clk at {table['period'].get('core_clk')} ps "
+               f"and wrote back {periods.get('core_clk')} ps")
+
+    # Each port delay less its reference arrival is a budget of the grade, and each budget is written
+    delays = handoff_delays(lines)
+    unknown = []
+    unused = []
+    for corner, (table, budgets, periods) in sorted(measured.items()):
+        wanted = {}
+        for (port, side), (clock, value) in budgets.items():
+            wanted.setdefault((clock, side), set()).add(value)
+        found = {}
+        for delay_corner, command, clock, side, value in delays:
+            if delay_corner != corner or clock not in table["reference"]:
+                if delay_corner == corner:
+                    unknown.append(f"{corner} {command} {clock} {side} {value:g}")
+                continue
+            _, early, late = table["reference"][clock]
+            arrival = late if side == "max" else early
+            budget = value - arrival if command == "set_input_delay" else value + arrival
+            found.setdefault((clock, side), []).append(budget)
+            if not any(abs(budget - known) < DELAY_ROUNDING for known in wanted.get((clock, side), ())):
+                unknown.append(f"{corner} {command} {clock} -{side} {value:g} (budget {budget:.1f} ps)")
+        for key, values in sorted(wanted.items()):
+            for known in sorted(values):
+                if not any(abs(budget - known) < DELAY_ROUNDING for budget in found.get(key, [])):
+                    unused.append(f"{corner} {key[0]} -{key[1]} {known:g}")
+    report("grade_budgets", bool(delays) and not unknown and not unused,
+           f"{label}: {len(delays)} port delays against the budgets that sta read at {period:g} ps"
+           + (f"; not a budget of the grade: {', '.join(unknown[:3])}" if unknown else "")
+           + (f"; budget not written: {', '.join(unused[:3])}" if unused else ""))
+
+
+def check_arcs(path, grade, period, signoff):
+    """Arcs table of one grade with every interface at both corners, and the views' slack within the bound of sign-off's."""
     progress(f"reading {path}")
     try:
         with open(path) as table:
@@ -421,11 +563,46 @@ def check_arcs(path):
         report("arcs", False, f"{path} has a row without a number in a slack or Residual column: {error}")
         return
     corners = {(row["Interface"], row["Check"], row["Corner"]) for row in rows}
+    stated = [line for line in lines if line.startswith("# Grade:")]
     report("arcs", len(corners) == len(rows) and len({row["Corner"] for row in rows}) == 2 and not misread
-           and abs(float(worst["Residual"])) <= ARC_RESIDUAL,
-           f"{len(rows)} rows, largest residual {worst['Residual']} ps ({worst['Port']} {worst['Check']} "
-           f"{worst['Corner']}) against {ARC_RESIDUAL} ps, each the views' slack less {against}"
+           and abs(float(worst["Residual"])) <= ARC_RESIDUAL
+           and bool(stated) and f"core_clk period {period:g} ps" in stated[0],
+           f"{grade_name(grade)}: {len(rows)} rows, largest residual {worst['Residual']} ps ({worst['Port']} "
+           f"{worst['Check']} {worst['Corner']}) against {ARC_RESIDUAL} ps, each the views' slack less {against}, "
+           f"header '{stated[0][2:] if stated else 'none'}'"
            + (f"; Residual is not Slack views less {against} at {', '.join(misread[:4])}" if misread else ""))
+
+    # The grade's own sign-off folder, where one is given
+    if signoff is None:
+        progress(f"{grade_name(grade)}: no sign-off folder given, so {path} was compared with sta only")
+        report("signoff_folder", against == "Slack sta",
+               f"{grade_name(grade)}: {path} is read against {against} with no sign-off folder given")
+        return
+    source = [line for line in lines if line.startswith("# Sign-off:")]
+    mismatched = []
+    periods = {}
+    for corner in CORNER_TAGS.values():
+        facts = os.path.join(signoff, "func", corner, "sta.tsv")
+        if not os.path.isfile(facts):
+            report("signoff_folder", False, f"{facts} is missing")
+            return
+        periods[corner] = read_signoff_period(facts)
+        slacks = read_signoff(facts)
+        for row in rows:
+            if row["Corner"] != corner:
+                continue
+            side = "max" if row["Check"] in ("setup", "clock-to-output max") else "min"
+            slack = slacks.get((row["Port"], side))
+            if slack is None or row.get("Slack sign-off", "-") == "-" or \
+                    abs(float(row["Slack sign-off"]) - slack) > 0.051:
+                mismatched.append(f"{row['Port']} {side} {corner}")
+    report("signoff_folder", bool(source) and signoff in source[0] and not mismatched
+           and all(value is not None and abs(value - period) < 0.001 for value in periods.values()),
+           f"{grade_name(grade)}: {signoff} timed core_clk at "
+           + ", ".join(f"{'none' if value is None else f'{value:g} ps'} at {corner}" for corner, value in periods.items())
+           + f" against {period:g} ps, {len(rows) - len(mismatched)} of {len(rows)} rows hold its slack"
+           + ("" if source and signoff in source[0] else "; the table does not name this folder")
+           + (f"; differs at {', '.join(mismatched[:4])}" if mismatched else ""))
 
 
 def write_wrapper(path, ports):
@@ -473,6 +650,9 @@ proc views_run {} {
   set ::sct_corner $::corner
   uplevel #0 [list source $::constraints]
   set_propagated_clock [all_clocks]
+  foreach clock [all_clocks] {
+    puts "views_sta: period [get_name $clock] [get_property $clock period]"
+  }
   foreach output {@CREDITS@} {
     set pin [get_pins block/$output]
     foreach side {max min} {
@@ -500,7 +680,7 @@ puts "views_sta: done"
 """
 
 
-def run_sta(corner, view, constraints, platform, wrapper, folder):
+def run_sta(grade, corner, view, constraints, platform, wrapper, folder):
     tag = CORNER_TAGS[corner]
     kit = [os.path.join(platform, "lib", "NLDM", "asap7sc7p5t_" + group.format(vt=vt, tag=tag))
            for vt in ("RVT", "LVT", "SLVT") for group in KIT_GROUPS]
@@ -508,7 +688,7 @@ def run_sta(corner, view, constraints, platform, wrapper, folder):
     missing = [path for path in kit + [view, constraints] if not os.path.isfile(path)]
     if missing:
         return None, f"missing {', '.join(missing)}"
-    script = os.path.join(folder, f"read_{corner}.tcl")
+    script = os.path.join(folder, f"read_{grade}_{corner}.tcl")
     with open(script, "w") as handle:
         handle.write(f"set kit_libraries {{{' '.join(kit)}}}\n")
         handle.write(f"set view {{{os.path.abspath(view)}}}\n")
@@ -524,7 +704,7 @@ def run_sta(corner, view, constraints, platform, wrapper, folder):
     except subprocess.TimeoutExpired:
         return None, f"sta took more than {STA_TIMEOUT} s"
     output = result.stdout + result.stderr
-    with open(os.path.join(folder, f"read_{corner}.log"), "w") as log:
+    with open(os.path.join(folder, f"read_{grade}_{corner}.log"), "w") as log:
         log.write(output)
     lines = [line[len("views_sta: "):] for line in output.splitlines() if line.startswith("views_sta: ")]
     errors = [line for line in lines if line.startswith("error ")]
@@ -537,7 +717,7 @@ def run_sta(corner, view, constraints, platform, wrapper, folder):
                 (os.path.basename(view) in line or os.path.basename(constraints) in line)]
     if warnings:
         return None, f"{len(warnings)} warnings on the view, first: {warnings[0]}"
-    readback = {"library": None, "ports": {}, "clock_to_output": {}}
+    readback = {"library": None, "ports": {}, "clock_to_output": {}, "period": {}}
     for line in lines:
         words = line.split()
         if words[0] == "library":
@@ -546,6 +726,8 @@ def run_sta(corner, view, constraints, platform, wrapper, folder):
             readback["ports"][words[1]] = words[2]
         elif words[0] == "clock_to_output":
             readback["clock_to_output"][(words[1], words[2])] = float(words[3])
+        elif words[0] == "period":
+            readback["period"][words[1]] = float(words[2])
     return readback, ""
 
 
@@ -566,6 +748,18 @@ def read_minimum_periods(path):
     return periods
 
 
+def per_grade(values, grades, option):
+    """GRADE=PATH options as a dictionary, each grade one of those checked."""
+    chosen = {}
+    for value in values or []:
+        grade, separator, path = value.partition("=")
+        if not separator or grade not in grades or grade in chosen:
+            raise SystemExit(f"check_views: {option} takes GRADE=PATH once per grade of {', '.join(grades)}, "
+                             f"not '{value}'")
+        chosen[grade] = path
+    return chosen
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", required=True, help="folder of the hand-off views")
@@ -573,14 +767,29 @@ def main():
     parser.add_argument("--package", required=True, help="package with the port widths")
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF, for the die")
     parser.add_argument("--platform", required=True, help="ASAP7 platform folder")
+    parser.add_argument("--grade", action="append", required=True, metavar="GRADE:PERIOD",
+                        help="speed grade in MHz and its core_clk period in ps")
+    parser.add_argument("--signoff", action="append", metavar="GRADE=PATH", help="sign-off timing folder of a grade")
     parser.add_argument("--lef", help="abstract, instead of the one in --views")
     parser.add_argument("--slow", help="slow timing view, instead of the one in --views")
     parser.add_argument("--fast", help="fast timing view, instead of the one in --views")
-    parser.add_argument("--func-sdc", help="function mode hand-off constraints, instead of the one in --views")
-    parser.add_argument("--arcs", help="arcs table, instead of the one in --views")
+    parser.add_argument("--func-sdc", action="append", metavar="GRADE=PATH",
+                        help="function mode hand-off constraints of a grade, instead of the one in --views")
+    parser.add_argument("--arcs", action="append", metavar="GRADE=PATH",
+                        help="arcs table of a grade, instead of the one in --views")
     parser.add_argument("--run", required=True, help="name of the layout run that the views must come from")
     parser.add_argument("--layout-netlist", required=True, help="final netlist of the layout")
     args = parser.parse_args()
+
+    grades = {}
+    for value in args.grade:
+        grade, _, period = value.partition(":")
+        try:
+            grades[grade] = float(period)
+        except ValueError:
+            raise SystemExit(f"check_views: --grade takes GRADE:PERIOD, not '{value}'")
+    signoff = per_grade(args.signoff, grades, "--signoff")
+    logs = os.path.join(args.views, "log")
 
     # Ports of the RTL
     progress(f"reading {args.rtl}")
@@ -597,7 +806,7 @@ def main():
         report("layout", False, f"{args.layout_netlist} is missing")
         return 1
     layout_sum = sha256(args.layout_netlist)
-    check_manifest(args.views, args.run, layout_sum)
+    check_manifest(args.views, args.run, layout_sum, grades)
     netlist = os.path.join(args.views, f"{CELL}.v")
     if os.path.isfile(netlist):
         progress(f"reading {netlist}")
@@ -614,33 +823,74 @@ def main():
     except (OSError, ValueError, IndexError) as error:
         report("lef", False, str(error))
 
-    # Hand-off constraints and the arcs against sign-off
-    func_sdc = args.func_sdc or os.path.join(args.views, VIEWS["sdc_func"])
-    check_handoff_sdc(func_sdc, layout_sum)
-    check_handoff_sdc(os.path.join(args.views, VIEWS["sdc_shift"]), layout_sum)
-    check_arcs(args.arcs or os.path.join(args.views, "arcs.txt"))
-
-    # Timing views read back with the kit
-    clock_to_output = {}
-    minimum_periods = {}
     with tempfile.TemporaryDirectory(prefix="check_views_") as folder:
+        # Copy each given constraints file once, since it may be a pipe and is read more than once
+        func_sdc = {grade: os.path.join(args.views, GRADE_VIEWS["sdc_func_{grade}"].format(grade=grade))
+                    for grade in grades}
+        for grade, path in per_grade(args.func_sdc, grades, "--func-sdc").items():
+            func_sdc[grade] = os.path.join(folder, f"given_func_{grade}.sdc")
+            try:
+                with open(path) as given, open(func_sdc[grade], "w") as copy:
+                    copy.write(given.read())
+            except OSError as error:
+                report(f"handoff_sdc_{grade}", False, f"cannot read {path}: {error.strerror}")
+                func_sdc[grade] = path
+            progress(f"{grade_name(grade)}: function-mode constraints from {path}")
+        arcs = {grade: os.path.join(args.views, GRADE_VIEWS["arcs_{grade}"].format(grade=grade)) for grade in grades}
+        arcs.update(per_grade(args.arcs, grades, "--arcs"))
+
+        # Shift-mode constraints, one file for every grade
+        check_handoff_sdc("handoff_sdc_shift", os.path.join(args.views, VIEWS["sdc_shift"]), layout_sum)
+
+        # Reference registers, the same at every grade
+        measured = {}
+        for grade in grades:
+            measured[grade] = {}
+            for corner in CORNER_TAGS.values():
+                table_path = os.path.join(logs, f"measured_{grade}_{corner}.tsv")
+                sdc_path = os.path.join(logs, f"measured_{grade}_{corner}.sdc")
+                if not (os.path.isfile(table_path) and os.path.isfile(sdc_path)):
+                    report("grade_period", False, f"{table_path} or {sdc_path} is missing")
+                    continue
+                budgets, periods, _ = read_budgets(sdc_path)
+                measured[grade][corner] = (read_measured(table_path), budgets, periods)
+        references = {grade: {corner: entry[0]["reference"] for corner, entry in tables.items()}
+                      for grade, tables in measured.items()}
+        first = next(iter(grades))
+        differ = [grade for grade in grades if references[grade] != references[first]]
+        report("grade_arrivals", all(len(references[grade]) == 2 for grade in grades) and not differ,
+               f"reference registers and arrivals of {', '.join(grade_name(grade) for grade in grades)} "
+               + (f"differ at {', '.join(grade_name(grade) for grade in differ)}" if differ else "are the same"))
+
+        # Timing views read back with the kit at each grade's constraints
+        clock_to_output = {}
+        minimum_periods = {}
         wrapper = os.path.join(folder, "views_top.v")
         write_wrapper(wrapper, ports)
-        for corner in CORNER_TAGS:
-            view = getattr(args, corner) or os.path.join(args.views, f"{CELL}_{corner}.lib")
-            progress(f"reading {view} in sta with the kit's {corner} cells and {func_sdc}")
-            readback, problem = run_sta(corner, view, func_sdc, args.platform, wrapper, folder)
-            report(f"liberty_{corner}_read", readback is not None, problem or f"{view} linked with {KIT_BUFFER}")
-            if readback is None:
-                continue
-            report(f"liberty_{corner}_name", readback["library"] == f"{CELL}_{corner}",
-                   f"library {readback['library']}")
-            compare_bits(f"liberty_{corner}_ports", bits, readback["ports"], "Liberty port bits")
-            clock_to_output[corner] = readback["clock_to_output"]
-            minimum_periods[corner] = read_minimum_periods(view)
+        for grade, period in grades.items():
+            lines = check_handoff_sdc(f"handoff_sdc_{grade}", func_sdc[grade], layout_sum, grade, period)
+            sdc_periods = {}
+            for corner in CORNER_TAGS:
+                view = getattr(args, corner) or os.path.join(args.views, f"{CELL}_{corner}.lib")
+                progress(f"reading {view} in sta with the kit's {corner} cells and {func_sdc[grade]}")
+                readback, problem = run_sta(grade, corner, view, func_sdc[grade], args.platform, wrapper, folder)
+                report(f"liberty_{corner}_read", readback is not None,
+                       problem or f"{view} linked with {KIT_BUFFER} at {grade_name(grade)}")
+                if readback is None:
+                    continue
+                report(f"liberty_{corner}_name", readback["library"] == f"{CELL}_{corner}",
+                       f"library {readback['library']}")
+                compare_bits(f"liberty_{corner}_ports", bits, readback["ports"], "Liberty port bits")
+                if "core_clk" in readback["period"]:
+                    sdc_periods[CORNER_TAGS[corner]] = readback["period"]["core_clk"]
+                clock_to_output.setdefault(corner, readback["clock_to_output"])
+                minimum_periods[corner] = read_minimum_periods(view)
+            if lines is not None:
+                check_grade(grade, period, lines, measured[grade], sdc_periods)
+            check_arcs(arcs[grade], grade, period, signoff.get(grade))
 
     # Corners kept apart
-    if len(clock_to_output) == 2:
+    if len(clock_to_output) == 2 and len(minimum_periods) == 2:
         for output in CREDIT_OUTPUTS:
             for side in ("max", "min"):
                 slow = clock_to_output["slow"].get((output, side))
@@ -659,6 +909,14 @@ def main():
             report("corners", fast < slow, f"minimum period of {clock} is {fast:.1f} ps fast and {slow:.1f} ps slow")
     else:
         report("corners", False, "a timing view could not be read")
+
+    # Minimum period of the slow view at each grade
+    # Sign-off judges the register paths, so the view's figure is shown here and not checked.
+    slow_period = minimum_periods.get("slow", {}).get("core_clk")
+    if slow_period is not None:
+        for grade, period in grades.items():
+            progress(f"{grade_name(grade)}: the slow view gives core_clk a minimum period of {slow_period:.1f} ps "
+                     f"against {period:g} ps ({period - slow_period:+.1f} ps)")
 
     if failures:
         progress(f"FAIL, {len(failures)} checks failed: {' '.join(sorted(set(failures)))}")

@@ -3,12 +3,12 @@
 
 import argparse
 import os
-import re
 import subprocess
 import sys
 import tempfile
 
-from check_views import KIT_GROUPS, read_package, read_rtl_ports
+from check_views import (KIT_GROUPS, grade_name, read_budgets, read_package, read_rtl_ports, read_signoff,
+                         read_signoff_period)
 
 CELL = "sct"
 CORNERS = {"SS": "slow", "FF": "fast"}
@@ -122,14 +122,14 @@ def write_wrapper(path, ports):
         wrapper.write("\n".join(lines) + "\n")
 
 
-def run_view(corner, view, constraints, platform, wrapper, folder, log_folder):
+def run_view(grade, corner, view, constraints, platform, wrapper, folder, log_folder):
     kit = [os.path.join(platform, "lib", "NLDM", "asap7sc7p5t_" + group.format(vt=vt, tag=corner))
            for vt in ("RVT", "LVT", "SLVT") for group in KIT_GROUPS]
     kit.append(os.path.join(platform, "lib", "NLDM", "fakeram7_256x256.lib"))
     missing = [path for path in kit + [view, constraints] if not os.path.isfile(path)]
     if missing:
         fail(f"missing {', '.join(missing)}")
-    script = os.path.join(folder, f"arcs_{corner}.tcl")
+    script = os.path.join(folder, f"arcs_{grade}_{corner}.tcl")
     interfaces = " ".join(f"{variable} {direction}" for _, _, variable, direction in INTERFACES)
     with open(script, "w") as handle:
         handle.write(f"set libraries {{{' '.join(kit + [os.path.abspath(view)])}}}\n")
@@ -145,7 +145,7 @@ def run_view(corner, view, constraints, platform, wrapper, folder, log_folder):
     except subprocess.TimeoutExpired:
         fail(f"sta took more than {STA_TIMEOUT} s on the {corner} view")
     output = result.stdout + result.stderr
-    with open(os.path.join(log_folder, f"arcs_{corner}.log"), "w") as log:
+    with open(os.path.join(log_folder, f"arcs_{grade}_{corner}.log"), "w") as log:
         log.write(output)
     lines = [line[len("arcs_sta: "):] for line in output.splitlines() if line.startswith("arcs_sta: ")]
     errors = [line for line in lines if line.startswith("error ")]
@@ -164,52 +164,17 @@ def run_view(corner, view, constraints, platform, wrapper, folder, log_folder):
 
 def read_measured(path):
     """Reference pins and port slacks of the sta session on the final layout."""
-    table = {"reference": {}, "slack": {}}
+    table = {"reference": {}, "slack": {}, "period": {}}
     with open(path) as measured:
         for line in measured:
             words = line.rstrip("\n").split("\t")
-            if words[0] == "reference":
+            if words[0] == "period":
+                table["period"][words[1]] = float(words[2])
+            elif words[0] == "reference":
                 table["reference"][words[1]] = (words[2], float(words[3]), float(words[4]))
             elif words[0] == "slack":
                 table["slack"][(words[2], words[1])] = float(words[3])
     return table
-
-
-def read_budgets(path):
-    """Port delays, periods and uncertainty of the project constraints, as the timer wrote them back."""
-    budgets = {}
-    periods = {}
-    uncertainty = {}
-    with open(path) as sdc:
-        for line in sdc:
-            match = re.match(r"create_clock -name (\S+) -period ([-0-9.]+)", line)
-            if match:
-                periods[match.group(1)] = float(match.group(2))
-            match = re.match(r"set_clock_uncertainty -(setup|hold) ([-0-9.]+) (\S+)", line)
-            if match:
-                uncertainty[(match.group(3), match.group(1))] = float(match.group(2))
-            match = re.match(r"set_(input|output)_delay ([-0-9.]+) -clock \[get_clocks \{(\S+)\}\] -(max|min) .*"
-                             r"\[get_ports \{(\S+)\}\]$", line.strip())
-            if match:
-                direction, value, clock, side, port = match.groups()
-                budgets[(port, side)] = (clock, float(value))
-    return budgets, periods, uncertainty
-
-
-def read_signoff(path):
-    """Worst slack of each port in one sign-off timing folder, as an input's startpoint or an output's endpoint."""
-    slacks = {}
-    with open(path) as facts:
-        for line in facts:
-            words = line.rstrip("\n").split("\t")
-            if words[0] != "slack" or words[2] not in ("setup", "hold", "output setup", "output hold", "recovery"):
-                continue
-            side, port_end, slack, endpoint, startpoint = words[1], words[3], float(words[4]) * 1000, words[5], words[6]
-            port = endpoint if port_end == "1" else startpoint
-            key = (port, side)
-            if "/" not in port and (key not in slacks or slack < slacks[key]):
-                slacks[key] = slack
-    return slacks
 
 
 def figure(direction, side, period, uncertainty, budget, slack):
@@ -224,8 +189,11 @@ def figure(direction, side, period, uncertainty, budget, slack):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", required=True, help="folder of the hand-off views")
-    parser.add_argument("--measured", action="append", required=True, help="sta table of one corner")
-    parser.add_argument("--signoff", help="sign-off timing folder with func/SS and func/FF")
+    parser.add_argument("--grade", required=True, help="speed grade in MHz")
+    parser.add_argument("--period", type=float, required=True, help="core_clk period of the grade in ps")
+    parser.add_argument("--sdc", required=True, help="hand-off function-mode constraints of the grade")
+    parser.add_argument("--measured", action="append", required=True, help="sta table of one corner at the grade")
+    parser.add_argument("--signoff", help="sign-off timing folder of the grade with func/SS and func/FF")
     parser.add_argument("--rtl", required=True)
     parser.add_argument("--package", required=True)
     parser.add_argument("--platform", required=True)
@@ -245,6 +213,11 @@ def main():
         if not os.path.isfile(sdc):
             fail(f"{sdc} is missing")
         budgets, periods, uncertainty = read_budgets(sdc)
+        # The budgets and slacks of a grade must come from a session at its own period
+        for source, value in ((path, measured[corner]["period"].get("core_clk")), (sdc, periods.get("core_clk"))):
+            if value is None or abs(value - args.period) > 0.001:
+                fail(f"{source} holds core_clk at {value} ps, not at the {grade_name(args.grade)} grade's "
+                     f"{args.period:g} ps")
     if sorted(measured) != sorted(CORNERS):
         fail("the sta tables do not cover SS and FF")
     if not budgets:
@@ -256,8 +229,12 @@ def main():
             path = os.path.join(args.signoff, "func", corner, "sta.tsv")
             if not os.path.isfile(path):
                 fail(f"{path} is missing")
+            period = read_signoff_period(path)
+            if period is None or abs(period - args.period) > 0.001:
+                fail(f"{path} was timed with core_clk at {period} ps, not at the {grade_name(args.grade)} grade's "
+                     f"{args.period:g} ps")
             signoff[corner] = read_signoff(path)
-            progress(f"read {len(signoff[corner])} port slacks from {path}")
+            progress(f"read {len(signoff[corner])} port slacks at core_clk {period:g} ps from {path}")
 
     ports = read_rtl_ports(args.rtl, read_package(args.package))
     views = {}
@@ -267,9 +244,9 @@ def main():
         write_wrapper(wrapper, ports)
         for corner, name in CORNERS.items():
             view = os.path.join(args.views, f"{CELL}_{name}.lib")
-            constraints = os.path.join(args.views, f"{CELL}_func.sdc")
-            progress(f"reading {view} with {constraints} at {corner} in sta")
-            members, views[corner] = run_view(corner, view, constraints, args.platform, wrapper, folder, args.logs)
+            progress(f"reading {view} with {args.sdc} at {corner} in sta")
+            members, views[corner] = run_view(args.grade, corner, view, args.sdc, args.platform, wrapper, folder,
+                                              args.logs)
 
     # One row for each interface, check and corner, on the port with the worst reference slack
     header = ["Interface", "Edge", "Port", "Check", "Corner", "Liberty", "Sign-off", "Difference", "Reference",
@@ -304,18 +281,20 @@ def main():
     source = (f"sign-off's timing in {args.signoff}" if args.signoff
               else "sta on the final netlist and parasitics with the project constraints (no sign-off folder given)")
     widths = [max(len(str(row[index])) for row in rows + [header]) for index in range(len(header))]
+    constraints = os.path.basename(args.sdc)
     text = [
         f"# Generated by scripts/handoff_arcs.py from the views in {args.views}; do not edit",
+        f"# Grade: {grade_name(args.grade)}, core_clk period {args.period:g} ps, constraints {constraints}",
         "# Liberty: the view's setup or hold arc at the port, or its clock-to-output from the clock pin, read in sta",
-        "#   with the kit's cells of the corner and the view's sct_func.sdc (drivers, loads and derates included).",
+        f"#   with the kit's cells of the corner and {constraints} (drivers, loads and derates included).",
         f"# Sign-off: {source}.",
         "#   Each figure is the time that the port's slack leaves after the period, uncertainty and budget, so it",
         "#   counts from the reference pin of the port budgets instead of the clock pin.",
         "# Difference: Liberty minus Sign-off, which is about minus the reference arrival for setup and plus it for hold",
         "#   and clock-to-output. Sign-off takes the reference pin's late arrival for max paths and its early arrival",
-        "#   for min paths (Reference, from sta on the final layout), and the port delays of the views' sct_func.sdc",
+        f"#   for min paths (Reference, from sta on the final layout), and the port delays of {constraints}",
         "#   hold the same arrival.",
-        "# Slack views: the port's slack with the views and their sct_func.sdc. Slack sta: the same port in sta on the",
+        f"# Slack views: the port's slack with the views and {constraints}. Slack sta: the same port in sta on the",
         "#   final netlist and parasitics with the project constraints. Residual: Slack views less " +
         ("Slack sign-off" if args.signoff else "Slack sta") + ",",
         "#   which is what a top that times the block by its views misreads at the port. Times in ps.",
@@ -348,7 +327,9 @@ def main():
     with open(args.out + ".part", "w") as out:
         out.write("\n".join(text) + "\n")
     os.replace(args.out + ".part", args.out)
-    progress(f"wrote {args.out} with {len(rows)} rows")
+    worst = max(rows, key=lambda row: abs(float(row[9])))
+    progress(f"wrote {args.out} with {len(rows)} rows at core_clk {args.period:g} ps, largest residual {worst[9]} ps "
+             f"({worst[2]} {worst[3]} {worst[4]})")
     return 0
 
 

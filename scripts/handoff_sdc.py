@@ -13,6 +13,8 @@ CORNERS = {"SS": "slow, 0.63 V, 100 C", "FF": "fast, 0.77 V, 0 C"}
 BUDGET_PROCEDURES = "/opt/signoff/sdc.tcl"
 
 OPERATORS = {ast.Add: operator.add, ast.Sub: operator.sub, ast.Mult: operator.mul, ast.Div: operator.truediv}
+FUNCTIONS = {"max": max, "min": min}
+PERIOD_VARIABLE = "CORE_PERIOD_PS"
 
 
 def fail(message):
@@ -44,6 +46,9 @@ def evaluate(text, variables):
             return OPERATORS[type(node.op)](walk(node.left), walk(node.right))
         if isinstance(node, ast.UnaryOp) and isinstance(node.op, ast.USub):
             return -walk(node.operand)
+        if isinstance(node, ast.Call) and isinstance(node.func, ast.Name) and node.func.id in FUNCTIONS \
+                and node.args and not node.keywords:
+            return FUNCTIONS[node.func.id](walk(argument) for argument in node.args)
         fail(f"cannot evaluate '{text}'")
     return walk(tree)
 
@@ -52,6 +57,7 @@ def read_references(path):
     """Reference register of each clock with its early and late clock arrival, from one corner's session."""
     corner = parasitics = None
     references = {}
+    periods = {}
     with open(path) as table:
         for line in table:
             words = line.rstrip("\n").split("\t")
@@ -59,6 +65,8 @@ def read_references(path):
                 corner = words[1]
             elif words[0] == "parasitics":
                 parasitics = words[1]
+            elif words[0] == "period":
+                periods[words[1]] = float(words[2])
             elif words[0] == "reference":
                 clock, pin, early, late = words[1], words[2], float(words[3]), float(words[4])
                 if clock in references:
@@ -68,7 +76,54 @@ def read_references(path):
                 references[clock] = (pin, early, late)
     if corner not in CORNERS or parasitics is None:
         fail(f"{path} names no corner SS or FF, or no parasitics")
-    return corner, parasitics, references
+    return corner, parasitics, references, periods
+
+
+def commands(lines):
+    """Top-level Tcl commands as (first, last) line indices, a command running on while a brace is open."""
+    spans = []
+    first = None
+    depth = 0
+    for index, line in enumerate(lines):
+        code = "" if depth == 0 and line.lstrip().startswith("#") else line
+        if first is None and code.strip():
+            first = index
+        depth += code.count("{") - code.count("}")
+        if first is not None and depth <= 0:
+            spans.append((first, index))
+            first = None
+            depth = 0
+    return spans
+
+
+def fix_period(lines, period, grade):
+    """Header with the period selection replaced by the grade's period."""
+    spans = [(first, last) for first, last in commands(lines)
+             if PERIOD_VARIABLE in "\n".join(lines[first:last + 1])]
+    if not spans:
+        fail(f"the constraints do not read {PERIOD_VARIABLE}, so --period has nothing to set")
+    # Drop the comments above the selection from the first that names the variable
+    top = spans[0][0]
+    while top > 0 and lines[top - 1].startswith("#"):
+        top -= 1
+    start = next((index for index in range(top, spans[0][0]) if PERIOD_VARIABLE in lines[index]), spans[0][0])
+    dropped = set(range(start, spans[0][0]))
+    for first, last in spans:
+        dropped.update(range(first, last + 1))
+    fixed = []
+    for index, line in enumerate(lines):
+        if index == start:
+            fixed += [f"# core_clk period of the {grade_name(grade)} grade", f"set core_period {number(period)}"]
+        if index not in dropped:
+            fixed.append(line)
+    left = [line for line in fixed if PERIOD_VARIABLE in line]
+    if left:
+        fail(f"cannot replace the period selection at '{left[0].strip()}'")
+    return fixed
+
+
+def grade_name(grade):
+    return f"{int(grade) / 1000:.2f} GHz"
 
 
 def sha256(path):
@@ -93,6 +148,8 @@ DELAY = re.compile(r"(\s*)(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+(
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--sdc", required=True, help="project constraints of one mode")
+    parser.add_argument("--grade", help="speed grade in MHz, for constraints that read CORE_PERIOD_PS")
+    parser.add_argument("--period", type=float, help="core_clk period of the grade in ps")
     parser.add_argument("--arrival", action="append", required=True,
                         help="reference registers and their clock arrival at one corner")
     parser.add_argument("--layout", required=True, help="final database")
@@ -101,12 +158,21 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
+    if (args.grade is None) != (args.period is None):
+        fail("give --grade and --period together")
     arrivals = {}
     parasitics = set()
     for path in args.arrival:
-        corner, spef, table = read_references(path)
+        corner, spef, table, periods = read_references(path)
         if corner in arrivals:
             fail(f"two arrival tables of {corner}")
+        # The arrivals of a grade must come from a session at its own period
+        if args.period is not None:
+            if "core_clk" not in periods:
+                fail(f"{path} gives no period of core_clk")
+            if abs(periods["core_clk"] - args.period) > 0.001:
+                fail(f"{path} was measured with core_clk at {periods['core_clk']:g} ps, "
+                     f"not at the {grade_name(args.grade)} grade's {args.period:g} ps")
         arrivals[corner] = table
         parasitics.add(spef)
         for clock, (pin, early, late) in sorted(table.items()):
@@ -119,9 +185,14 @@ def main():
 
     with open(args.sdc) as source:
         lines = source.read().splitlines()
+    reads_period = any(PERIOD_VARIABLE in line.split("#", 1)[0] for line in lines)
+    if reads_period and args.period is None:
+        fail(f"{args.sdc} reads {PERIOD_VARIABLE}, so give --grade and --period")
+    if args.period is not None and not reads_period:
+        fail(f"{args.sdc} does not read {PERIOD_VARIABLE}, so its period is its own")
 
     # Find the budget procedures and the port budgets
-    variables = {}
+    variables = {} if args.period is None else {"core_period": args.period}
     references = {}
     budget_lines = []
     delay_lines = []
@@ -130,6 +201,9 @@ def main():
         match = re.fullmatch(r"set\s+(\w+)\s+(-?[0-9.]+)", code)
         if match:
             variables[match.group(1)] = float(match.group(2))
+        match = re.fullmatch(r"set\s+(\w+)\s+(\[expr \{[^}]*\}\])", code)
+        if match:
+            variables[match.group(1)] = evaluate(match.group(2), variables)
         match = re.fullmatch(r"set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]", code)
         if match:
             references[match.group(1)] = match.group(2)
@@ -195,6 +269,13 @@ def main():
         f"parasitics {parasitics.pop()}",
         "# Corners: " + ", ".join(f"{corner} ({text})" for corner, text in CORNERS.items()) +
         "; set sct_corner to one of them before reading",
+    ]
+    if args.period is not None:
+        body += [
+            f"# Grade: {grade_name(args.grade)}, core_clk period {number(args.period)} ps",
+            "#   Every number below holds this period's budgets, so use the file of the grade that you time.",
+        ]
+    body += [
         "",
         "# Reference registers",
         "# Sign-off counts each port budget from the clock arrival at one register of the port's clock, the one",
@@ -221,10 +302,12 @@ def main():
     body += [
         "# A clock group or a full false path between the two clocks would drop the bound, so use neither.",
         "# Timed by the views, a reset port's setup arc still holds the clock latency to its synchronizer, so",
-        "# the same bound reads better than sign-off by that latency (arcs.txt beside the views gives it).",
+        "# the same bound reads better than sign-off by that latency (" +
+        ("the arcs table of each grade beside the views gives it)." if args.period is None
+         else f"arcs_{args.grade}.txt beside the views gives it)."),
         "",
     ]
-    body += lines[:header_end]
+    body += lines[:header_end] if args.period is None else fix_period(lines[:header_end], args.period, args.grade)
     body += [
         "# Corner",
         "if {![info exists sct_corner] || $sct_corner ni {" + " ".join(CORNERS) + "}} {",
@@ -256,13 +339,14 @@ def main():
     body += rest
 
     text = "\n".join(body) + "\n"
-    for word in ("at_mean_arrival", "mean_clock_arrival", "reference_pin", BUDGET_PROCEDURES):
+    for word in ("at_mean_arrival", "mean_clock_arrival", "reference_pin", BUDGET_PROCEDURES, PERIOD_VARIABLE):
         if word in text:
             fail(f"the hand-off constraints still hold {word}")
     with open(args.out + ".part", "w") as out:
         out.write(text)
     os.replace(args.out + ".part", args.out)
-    print(f"handoff_sdc: wrote {args.out} with {total} port delays at each of {len(CORNERS)} corners", flush=True)
+    grade = "" if args.period is None else f" at core_clk {number(args.period)} ps"
+    print(f"handoff_sdc: wrote {args.out} with {total} port delays at each of {len(CORNERS)} corners{grade}", flush=True)
     return 0
 
 

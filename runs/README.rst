@@ -19,13 +19,15 @@ route-4 GDS            +24.6    0        +5.0    0        0       59,904
 route-5 GDS            +2.7     0        +9.0    0        0       59,860
 route-6 GDS            +10.6    0        +7.6    0        0       59,813
 route-7 GDS            +14.7    0        +9.5    0        0       59,394
+route-8 GDS            +4.2     0        +2.9    0        0       59,707
 ======= ============== ======== ======== ======= ======== ======= ==========
 
 synth-1 is at LANES = 2 and every later run at LANES = 1. The area is the
 cell area plus the macros. From route-2 on, timing and DRC are the sign-off
 command's figures: worst setup at SS and worst hold (FF) in function mode.
 Those of route-4 come from signoff-5, those of route-5 from signoff-6,
-those of route-6 from signoff-7 and those of route-7 from signoff-8, the
+those of route-6 from signoff-7, those of route-7 from signoff-8 and those
+of route-8 from signoff-10 (at 666 ps; signoff-9 judges it at 714 ps), the
 whole runs on each layout; those of route-2 and route-3 from signoff-1 and
 signoff-2.
 
@@ -91,8 +93,18 @@ Records
 * ``route-7.png``: the final layout of route-7
 * ``signoff-8.rst``: the whole run on route-7 with ``--record``, SIGNOFF PASS,
   and the flow's timing beside it (``make correlate``)
-* ``signoff.csv``: the main figures of ``signoff-8``, written by ``signoff run
-  --record`` for the record check of later whole runs
+* ``grade-1.rst``: route-7 timed at 1.50 GHz, its failing endpoints by unit
+  and path type, the decision inputs' hold need, and where route-7 gained
+  register and port skew
+* ``route-8.rst``: release 1.3, synthesis at 666 ps, the ECO on sign-off's
+  extraction with repeaters on the memory read wires, and the trials that
+  were not kept
+* ``route-8.png``: the final layout of route-8
+* ``signoff-9.rst``: the whole runs on route-8 with ``--record`` at 1.40 GHz
+  (signoff-9) and 1.50 GHz (signoff-10), both SIGNOFF PASS
+* ``signoff.csv``: the main figures of ``signoff-9`` (rows ``sct``) and
+  ``signoff-10`` (rows ``sct_1500``), written by ``signoff run --record`` for
+  the record check of later whole runs
 * ``scan-shift-1.rst``: scan shift through every chain and the four-state
   check of the final netlist, each also seen to fail on a broken copy
 * ``equiv-final-1.rst``: the routed netlist proved equal to the RTL, and the

@@ -8,6 +8,9 @@ was then fixed, and the fix stands in :doc:`specification` and
 which gates the clock of every replay buffer macro, was reviewed against the
 released design (P1 to P4), and the review of release 1.0 gave the findings
 V1 to V5. The review of release 1.1 gave W1 to W4, which release 1.2 fixes.
+The review of release 1.2 for the 1.50 GHz grade gave G1 to G6, and O1 to O4
+are the points that the records of release 1.2 left open; release 1.3 covers
+them.
 
 The last column names the test or run that covers each case. Bench runs are
 named by their plusargs (``test=workload``), and the reset bench by its top
@@ -173,4 +176,56 @@ W4    The flow read port paths 3.8 ps better to    minor    The flow picks the r
       28 ps worse than sign-off, so the ECO aimed           as sign-off does and sets output delays  against ``signoff-8``; sign-off's
       at 7 ps and missed it                                 from it; the ECO margin is 11 ps, for    slack check (``signoff-8``)
                                                             7.7 ps of extraction difference left
+===== ============================================ ======== ======================================== =====================================
+
+Review of release 1.2 (the 1.50 GHz grade)
+------------------------------------------
+
+===== ============================================ ======== ======================================== =====================================
+Case  Failing case                                 Severity Fix                                      Covered by
+===== ============================================ ======== ======================================== =====================================
+G1    The demapper budget was scaled with the      serious  The 1.50 GHz limits and the SDC keep     sign-off's port budget and slack
+      period although it is top-level wire, and             464 ps each way. The path's hold need    checks of ``sct_1500`` on
+      route-7's decision inputs read -33.2 ps at            (36.8 ps at FF: 22.9 ps of clock, 8 ps   ``route-8`` (``signoff-10``);
+      666 ps behind a hold buffer of 101 to                 of uncertainty, 5.9 ps of hold time) was ``make port-paths`` on route-7 and
+      105 ps at SS                                          met with 15.7 ps to spare by the tree    route-8 (``grade-1``,
+                                                            stage; the ECO now repairs on sign-off's ``route-8``)
+                                                            extraction and leaves 3.5 ps
+G2    Lane stages beyond the count in flight could serious  Every stage is counted in                the locked bench's stall and overrun
+      stall the advance or overflow the output              ``WINDOW_LATENCY`` or ``LANE_LATENCY``;  cases and the replay goal
+      FIFO                                                  the depth is the power of two that       (``signoff-9``, ``signoff-10``);
+                                                            keeps a space limit of at least 4 (16),  ``make output-depth-selftest``
+                                                            and elaboration fails below 1            fails at 8 entries
+G3    The plan took the memory read and gate       minor    Both were timed on route-7 at 666 ps:    ``grade-1``
+      enable margins from route-6                           gate enable -20.2 ps, memory read
+                                                            +3.7 ps
+G4    The integration notes gave the top's share   minor    The notes give the share at each         sign-off's ir check at both grades
+      of the IR drop at the 1.40 GHz current only           grade's current                          (``signoff-9``, ``signoff-10``)
+G5    ``fftN_ready`` must act on the pop and the   minor    The space flag counts the beats before   every bench run; sign-off's slack
+      port register in its own cycle                        the cycle's pop, so ready reaches only   check of ``sct_1500``
+                                                            the pop, the pointers and the port       (``signoff-10``): the FFT ready
+                                                            registers                                inputs keep +35.9 ps at 666 ps
+                                                                                                     (-3.05 ps on route-7)
+G6    The 1.50 GHz grade needs its own design      minor    ``design_1500.json`` is generated from   sign-off's design check of
+      description, and the bench's ADC rate is              ``design.json`` by                       ``sct_1500``; ``grade_design.py
+      686 Msps at 666 ps                                    ``scripts/grade_design.py``; the rate is --check``; the integration notes
+                                                            listed, not changed
+O1    Register skew rose from 27.5 to 39.5 ps and  minor    Cause: 11 memory feeds on one level-3    ``make skew-tree`` on route-7 and
+      port skew from 13.8 to 25.3 ps on route-7             branch (``clknet_leaf_0_core_clk``). A   route-6 (``grade-1``); own check
+                                                            rule of two feeds a branch with pads     ``clock_skew`` on route-8, 28.2 ps
+                                                            lost 66 ps at the read gather and was
+                                                            not kept; the tap rule is unchanged
+O2    The tree stage's -96.9 ps before its repair  minor    Traced to the memory gate enables and    route-7's tree log (``grade-1``)
+      was not traced                                        write data, which placement times on an
+                                                            ideal clock
+O3    The flow read scan outputs 11.5 ps faster,   minor    The first two are the router's           ``make correlate`` on route-8
+      register setup 4.3 ps slower and register             extraction; the ECO now extracts as      against ``signoff-10``: every
+      hold at FF 6.2 ps slower than sign-off                sign-off does, and its SPEF equals       interface within 0.8 ps of setup
+                                                            sign-off's. The hold gap is the          but the FFT ready inputs (flow
+                                                            router's timer on full adders whose      2.6 ps low), register hold 1.2 ps
+                                                            arcs have negative delays                low (``route-8``)
+O4    The decision inputs carried an HB4xp67 hold  minor    See G1. The insertion delay and the port ``make port-paths`` (``route-8``)
+      buffer that set the block's worst setup               registers' clock were not changed, so
+      path                                                  21.1 ps of the 35.2 ps need remain
+                                                            clock
 ===== ============================================ ======== ======================================== =====================================

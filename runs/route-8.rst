@@ -139,3 +139,29 @@ derates on 211 ps of insertion. What changed is that the hold delay now
 fits the need (3.5 ps over it at FF, not 15.7 ps), because the tree stage's
 margin on estimated wires is followed by an ECO on sign-off's extraction.
 The insertion delay and the port registers' clock were not changed.
+
+Flow against sign-off
+---------------------
+
+``make correlate SIGNOFF_RUN=build/signoff/sct_1500`` on route-8: the
+router's timer on the ECO's SPEF, which is sign-off's extraction, beside
+signoff-10, in ps.
+
+========================= ============ ============= ==================
+Figure                    Flow         Sign-off      Flow minus sign-off
+========================= ============ ============= ==================
+Worst setup, SS           +5.0         +4.2          +0.8
+Worst hold, FF            +3.5         +2.9          +0.7
+Registers setup, SS       +6.48        +6.60         -0.12
+Registers hold, FF        +6.54        +7.73         -1.19
+FFT ready inputs, setup   +33.2        +35.9         -2.6
+Decision inputs, setup    +5.0         +4.2          +0.8
+Scan inputs, setup        +41.6        +41.0         +0.6
+Scan outputs, setup       +5.5         +5.5          0.0
+========================= ============ ============= ==================
+
+Every other interface agrees within 0.4 ps, and the slews of the 4,284
+drivers over 100 ps agree exactly. The flow reads the decision inputs 0.8 ps
+better than sign-off, inside the 2 ps that the ECO's margin allows for the
+timers. The scan outputs keep only 5.5 ps at 666 ps, where route-7 kept
+35.6 ps.

@@ -2,18 +2,24 @@ Integration notes
 =================
 
 ``sct`` is placed as one hard block of 375.84 x 250.56 um. It is clocked by
-``core_clk`` at 1.40 GHz and ``cfg_clk`` at 200 MHz, which are asynchronous to
-each other, and has its own clock tree for each. Its signals route on M1 to M7,
-its supply pins are M7 straps, and M8 and M9 over it are left to your power
-grid. This page gives what you need to place the block, connect it and time it
-at the top. The ports and registers themselves are specified in the Interface
+``core_clk`` at 1.40 GHz or 1.50 GHz, the block's two speed grades, and by
+``cfg_clk`` at 200 MHz. The two clocks are asynchronous to each other, and the
+block has its own clock tree for each. Its signals route on M1 to M7, its
+supply pins are M7 straps, and M8 and M9 over it are left to your power grid.
+This page gives what you need to place the block, connect it and time it at
+the top. The ports and registers themselves are specified in the Interface
 specification.
 
 Each figure names the run that measured it, with the run names of the Runs
-document. The delivered layout is ``route-7``, in which every replay buffer
-macro is clocked through a clock gate of its own. Its figures come from
-``signoff-8``, the whole sign-off run on ``route-7``, which ended in SIGNOFF
-PASS, and from the flow's own measurements of ``route-7``.
+document. The delivered layout is ``route-8``, which was closed at 666 ps. Its
+one netlist and one GDS are signed off at both grades, as speed bins of one
+part. The 1.40 GHz grade (``core_clk`` period 714 ps) was signed off in
+``signoff-9`` and the 1.50 GHz grade (666 ps) in ``signoff-10``. Both are
+whole sign-off runs on ``route-8`` and both ended in SIGNOFF PASS. The other
+figures come from the flow's own measurements of ``route-8``. Where a figure
+depends on the grade, both values are given. The hand-off views serve both
+grades, except the function-mode constraints and the arcs tables, which exist
+once per grade.
 
 Outline and pins
 ----------------
@@ -40,8 +46,8 @@ register port, which is why the north and south pins all stand east of x =
                      south, M5: clocks, resets, scan, cfg_*  (x 313.64 to 372.25)
 
 Every signal pin is a 0.024 x 0.24 um shape at the die edge, on the layer's
-48 nm track grid. Positions are from the final DEF of ``route-7`` (the same
-as in ``route-4``), in um from the south-west corner.
+48 nm track grid. Positions are from the final DEF of ``route-8`` (unchanged
+since ``route-4``), in um from the south-west corner.
 
 ====== ===== ============================================ ================= =======
 Edge   Layer Ports, in order along the edge               Span              Pitch
@@ -94,53 +100,65 @@ the final DEF). Keep your straps at least that dense over the block, because a
 sparser grid feeds fewer points and the block's drop rises.
 
 The requirements allow a static drop of 2% of the supply per rail, divided
-between the levels because their drops add. Power and drop were analysed in
-``signoff-8`` on ``route-7``, with every feed point at an ideal supply and the
+between the levels because their drops add. Power and drop were analysed on
+``route-8`` at each grade, with every feed point at an ideal supply and the
 power of the workload run at the typical corner (0.70 V).
 
-============================== =========================== =============
-Figure                         Value                       Run
-============================== =========================== =============
-Block power, workload run      71.5 mW, 43.3 mW of it in   ``signoff-8``
-                               the macros
-Static drop on VDD             4.45 mV, 0.64%              ``signoff-8``
-Static drop on VSS             4.36 mV, 0.62%              ``signoff-8``
-Left to the top's grid         1.36% per rail, about       ``signoff-8``
-                               9.5 mV at 0.70 V
-============================== =========================== =============
+============================ ===================== =====================
+Figure                       1.40 GHz              1.50 GHz
+                             (``signoff-9``)       (``signoff-10``)
+============================ ===================== =====================
+Block power, workload run    72.5 mW               74.7 mW
+Power of the macros          43.3 mW               43.4 mW
+Static drop on VDD           4.95 mV, 0.71%        5.31 mV, 0.76%
+Static drop on VSS           7.20 mV, 1.03%        7.72 mV, 1.10%
+Left to the top's grid, VDD  1.29%, 9.0 mV         1.24%, 8.7 mV
+Left to the top's grid, VSS  0.97%, 6.8 mV         0.90%, 6.3 mV
+============================ ===================== =====================
 
-Your grid, package and supply must therefore stay within 1.36% per rail from
-the source to the feed points, at the block's current.
+Your grid, package and supply must therefore stay within these shares from
+the source to the feed points, at the block's current at the grade that you
+ship. VSS sets the tighter bound: 0.97% at 1.40 GHz and 0.90% at 1.50 GHz. A
+part that is binned at 1.50 GHz needs the 1.50 GHz shares.
 
-The macros' 43.3 mW holds the allowance of 2.5 mW per macro that the IR
-analysis takes for each of them (40.0 mW). The rest is their leakage, their
-gated clock edges and their pins' switching. Release 1.0, with the macro
-clocks ungated, drew 132.3 mW, 102.8 mW of it in the macros. A macro whose
-gate stayed open would add 3.77 mW (``macro-clock-1``). The drops are lower
-than in release 1.1 (5.5 mV) and slightly higher than in release 1.0
-(4.0 mV), and the largest sit at leaf buffers of the ``core_clk`` tree.
+The macros' 43.3 mW (43.4 mW at 1.50 GHz) holds the allowance of 2.5 mW per
+macro that the IR analysis takes for each of them (40.0 mW). The rest is their
+leakage, their gated clock edges and their pins' switching. Release 1.0, with
+the macro clocks ungated, drew 132.3 mW, 102.8 mW of it in the macros. The
+largest drops sit side by side at about (92.4, 125.3) um. On VSS it is the
+clock feed buffer of chain 1's macro 0, and on VDD the leaf buffer
+``clkbuf_leaf_1_core_clk``. The drop on VSS is higher than in release 1.2
+(0.62% at 1.40 GHz), and its cause was not analysed.
+
+The workload run is that of the locked testbench at each grade's clock. It
+feeds the ADC 32 samples in 70 cycles, which is 640 Msps at 714 ps but
+686 Msps at 666 ps. The 1.50 GHz power and drop are therefore slightly
+pessimistic. For the same reason the ratio latency that the testbench measures
+at 1.50 GHz is about 1.5 cycles shorter than with the ADC at its nominal
+640 Msps, which is 0.427 samples per cycle at that grade.
 
 Clocks
 ------
 
 Both clock pins are on the south edge, and each tree starts right there. The
 late arrival of the rising edge at the block's sinks, counted from the clock
-pin, was measured on the final layout of ``route-7`` by ``flow/measure.tcl``
-(in ps). The same trees serve shift mode.
+pin, was measured on the final layout of ``route-8`` by ``flow/measure.tcl``
+(in ps). The arrivals do not depend on the period, so they hold at both
+grades. The same trees serve shift mode.
 
 ========== ====== ============= ========== ============= ==========
 Clock      Corner Earliest sink Earliest   Mean of all   Latest
                                 register   sinks         register
 ========== ====== ============= ========== ============= ==========
-core_clk   SS     232.6 (macro) 255.7      273.5         296.1
-core_clk   FF     157.5 (macro) 167.2      182.1         204.7
-cfg_clk    SS     63.8          63.8       64.5          64.9
-cfg_clk    FF     38.2          38.2       39.0          39.4
+core_clk   SS     250.5 (macro) 277.6      287.4         301.5
+core_clk   FF     166.4 (macro) 183.1      194.0         211.3
+cfg_clk    SS     62.5          62.5       63.1          63.8
+cfg_clk    FF     37.4          37.4       38.1          38.7
 ========== ====== ============= ========== ============= ==========
 
 ``core_clk`` reaches 15,211 registers and 16 macros, ``cfg_clk`` 83 registers.
-The register skew of ``core_clk`` is 40.5 ps at SS and 37.4 ps at FF
-(``route-7``).
+The register skew of ``core_clk`` is 23.9 ps at SS and 28.2 ps at FF
+(``route-8``).
 
 Each macro is clocked through a clock gate of its own (ICGx8DC) at the mouth
 of its pin channel, so the macro sees an edge only in a cycle in which it is
@@ -150,34 +168,37 @@ high. The figures above are taken at the macro clock pins, behind the gates.
 The port budgets count from the register nearest the mean clock arrival, which
 sign-off picks at each corner. The sign-off command takes each register's
 arrival midway between early and late, which is why its mean lies below the
-late arrivals above. Means and reference registers are those of ``signoff-8``.
+late arrivals above. Means and reference registers are those of ``signoff-9``
+and ``signoff-10``, which agree at every corner.
 
 ========== ====== ============ ===========================================
 Clock      Corner Mean arrival Reference register
 ========== ====== ============ ===========================================
-core_clk   SS     255.8 ps     ``u_estimator.snap_s2[8]``
-core_clk   TT     200.2 ps     ``g_chain[0].g_lane[0].u_lane.g_component[1].product[3][2][18]``
-core_clk   FF     171.6 ps     ``g_stream[1].u_decision.g_entry[5].stored[50]``
-cfg_clk    SS     60.7 ps      ``u_cfg_port.wdata_held[19]``
-cfg_clk    TT     44.9 ps      ``u_cfg_port.wdata_held[0]``
-cfg_clk    FF     36.7 ps      ``u_cfg_port.wdata_held[13]``
+core_clk   SS     270.4 ps     ``g_chain[0].g_lane[0].u_lane.g_component[1].term[3][0]``
+core_clk   TT     213.5 ps     ``g_chain[0].g_lane[0].u_lane.g_component[1].term1_delay[5][0]``
+core_clk   FF     184.5 ps     ``g_chain[0].g_lane[0].u_lane.g_component[0].term0_delay[3][21]``
+cfg_clk    SS     58.9 ps      ``u_cfg_reset.meta``
+cfg_clk    TT     43.5 ps      ``u_cfg_port.wdata_held[29]``
+cfg_clk    FF     35.8 ps      ``u_cfg_port.u_core_ready_sync.meta``
 ========== ====== ============ ===========================================
 
 Balance your tree so that the registers that exchange data with the block see
 the edge when the block's registers do on average. In other words, give the
-block's clock pin an insertion delay of 256 ps at SS and 172 ps at FF for
-``core_clk``, and 61 ps and 37 ps for ``cfg_clk``, 9 and 11 ps less for
-``core_clk`` than in release 1.1. An error in this balance moves straight into one side of
-every port budget. On ``route-7`` the 294 port registers of ``core_clk`` lie
-within 25.3 ps of the mean at SS and 24.7 ps at FF, and the 75 of ``cfg_clk``
-within 0.7 ps (``signoff-8``). That spread is already inside the block's
-share.
+block's clock pin an insertion delay of 270 ps at SS and 185 ps at FF for
+``core_clk``, and 59 ps and 36 ps for ``cfg_clk``, at either grade. For
+``core_clk`` that is 14 ps (SS) and 13 ps (FF) more than in release 1.2, so
+rebalance a top that was built for release 1.2. An error in this balance moves
+straight into one side of every port budget. On ``route-8`` the 292 port
+registers of ``core_clk`` lie within 8.4 ps of the mean at SS and 9.5 ps at
+FF, and the 75 of ``cfg_clk`` within 0.6 ps (``signoff-9``, ``signoff-10``).
+Sign-off allows 5% of the period, which is 35.7 ps at 1.40 GHz and 33.3 ps at
+1.50 GHz, so that spread is already inside the block's share.
 
 Do not balance against the earliest sink. The earliest ``core_clk`` sinks are
 the replay buffer macros, which the tree clocks early on purpose, because the
 macro read is the longest path into the read gather. They lead the earliest
-register by 23.0 ps at SS and 9.8 ps at FF, and the latest macro is still
-26.4 ps (SS) and 18.5 ps (FF) ahead of the latest register (``route-7``). No
+register by 27.1 ps at SS and 16.7 ps at FF, and the latest macro is still
+11.0 ps (SS) and 12.4 ps (FF) ahead of the latest register (``route-8``). No
 macro pin is on a port path.
 
 Port budgets
@@ -188,39 +209,68 @@ straight from a flip-flop. The share of the period outside the block is set in
 ``constraints/sct_func.sdc`` as the input or output delay against the register
 nearest the mean clock arrival, with a minimum of 0 in every case. Inside is
 what is left of the period after that share and the 21 ps setup uncertainty,
-for the path between the pin and its first or last register. The slacks are the
-worst of each group at ``signoff-8`` (setup at SS, hold at FF).
+for the path between the pin and its first or last register. Both are given in
+ps at each grade's period.
 
-================== ======= ======== ======== ======== ========= ====================
-Ports              Dir     Outside  Outside  Inside   Setup SS  Hold FF
-                           share    (ps)     (ps)     (ps)      (ps)
-================== ======= ======== ======== ======== ========= ====================
-``adcN_*``         in      45%      321.3    371.7    +107.7    +19.2
-``fftN_ready``     in      40%      285.6    407.4    +26.2     +23.0
-``fftN_*``         out     40%      285.6    407.4    +112.2    +71.9
-``dmN_*``          in      65%      464.1    228.9    +14.7     +14.1
-``dmN_credit``     out     65%      464.1    228.9    +91.4     +42.4
-``cfg_*``          in      50%      2,500    2,479    +2,349.9  +12.1
-``cfg_ack``,       out     50%      2,500    2,479    +2,265.7  +61.2
+================== === ======== ======== ======== ======== ========
+Ports              Dir Outside  Outside  Inside   Outside  Inside
+                       share    (714 ps) (714 ps) (666 ps) (666 ps)
+================== === ======== ======== ======== ======== ========
+``adcN_*``         in  45%      321.3    371.7    299.7    345.3
+``fftN_ready``     in  40%      285.6    407.4    266.4    378.6
+``fftN_*``         out 40%      285.6    407.4    266.4    378.6
+``dmN_*``          in  464 ps   464.1    228.9    464.0    181.0
+``dmN_credit``     out 464 ps   464.1    228.9    464.0    181.0
+``cfg_*``          in  50%      2,500    2,479    2,500    2,479
+``cfg_ack``,       out 50%      2,500    2,479    2,500    2,479
 ``cfg_rdata``
-``scan_in``        in      50%      357.0    336.0    +72.2     +11.2
-``scan_out``       out     50%      357.0    336.0    +59.7     +54.6
-================== ======= ======== ======== ======== ========= ====================
+``scan_in``        in  50%      357.0    336.0    333.0    312.0
+``scan_out``       out 50%      357.0    336.0    333.0    312.0
+================== === ======== ======== ======== ======== ========
+
+The ADC, FFT and scan shares scale with the period, because the logic on the
+other side runs on the same clock. The demapper's share does not, because it
+is top-level wire across the baseband, which a faster clock does not shorten.
+It is 464 ps each way at both grades (65% of 714 ps, 69.7% of 666 ps), so the
+decision ports keep 47.9 ps less inside the block at 1.50 GHz.
+
+The slacks below are the worst of each group, setup at SS at each grade and
+hold at FF. Hold does not depend on the period and is the same at both grades.
+
+================== === ============== ============== ==========
+Ports              Dir Setup SS (ps)  Setup SS (ps)  Hold FF
+                       1.40 GHz       1.50 GHz       (ps)
+                       ``signoff-9``  ``signoff-10``
+================== === ============== ============== ==========
+``adcN_*``         in  +110.4         +84.0          +21.4
+``fftN_ready``     in  +64.7          +35.9          +15.0
+``fftN_*``         out +146.5         +117.7         +73.9
+``dmN_*``          in  +52.1          +4.2           +2.9
+``dmN_credit``     out +118.0         +70.1          +38.7
+``cfg_*``          in  +2,346.0       +2,346.0       +13.0
+``cfg_ack``,       out +2,276.6       +2,276.6       +61.4
+``cfg_rdata``
+``scan_in``        in  +65.0          +41.0          +12.1
+``scan_out``       out +29.5          +5.5           +50.5
+================== === ============== ============== ==========
 
 The scan rows are those of function mode and give the ``core_clk`` chains 0 to
 14. Chain 15 has 50% of ``cfg_clk`` outside, as the register port has. The
 first stage of the ADC and decision inputs is the port register itself
 (``u_capture.port_*``, ``u_decision.port_*``), under the pins. ``fftN_ready``
-goes through the output FIFO's count into its space flag. The outputs come
-straight from the output FIFO's flip-flops, the credit flip-flop and the
+acts in its own cycle on the output FIFO's pop, pointers and count and on its
+output flip-flops, but it no longer reaches the FIFO's space flag. The outputs
+come straight from the output FIFO's flip-flops, the credit flip-flop and the
 register port's acknowledge and read data flip-flops.
 
 Because every minimum delay is 0, an input must not change before the block's
-mean clock arrival, and the hold margin at the input pins is 11 to 23 ps at
-FF. Fix hold on your side of these ports. The decision inputs have only
-14.7 ps of setup slack at SS, so keep to their share. Sign-off drives every input with
-``BUFx4_ASAP7_75t_R`` and loads every output with 4 fF, so a weaker driver or a
-heavier load needs its own timing.
+mean clock arrival, and the hold margin at the input pins is 2.9 to 21.4 ps at
+FF. Fix hold on your side of these ports. The decision inputs have the least
+hold margin (2.9 ps at FF) and at 1.50 GHz also the least setup margin
+(4.2 ps at SS), so keep to their 464 ps. At 1.40 GHz the scan outputs have the
+least setup margin (29.5 ps), and at 1.50 GHz they keep only 5.5 ps. Sign-off
+drives every input with ``BUFx4_ASAP7_75t_R`` and loads every output with
+4 fF, so a weaker driver or a heavier load needs its own timing.
 
 Resets
 ------
@@ -314,8 +364,8 @@ Scan
 ``scan_en`` high shifts every chain and opens every clock gate, the gates of
 the replay buffer macros included. In function mode it must be low. Chain k
 runs from ``scan_in[k]`` to ``scan_out[k]``. The chains were stitched by
-location in the placement of ``route-7``, and the scan shift check passed on
-its final netlist.
+location in the placement of ``route-8``. No scan shift run is recorded on the
+final netlist of ``route-8``.
 
 ======== ============ ======================== ==================================
 Chains   Clock        Flip-flops               Shift
@@ -329,12 +379,13 @@ In shift the macros see every edge, and their enable, write and address
 inputs come from the function logic as in function mode, so the contents of
 the replay buffer are undefined after a scan load.
 
-The chains hold 15,271 flip-flops in all. The 23 asynchronous flip-flops of
-the reset synchronizers are in no chain (``scan-shift-1``). Shift runs at 100
-MHz, a 10 ns period on both clocks (``constraints/sct_shift.sdc``), with
-``scan_en`` held high and the same port shares as function mode, so
-``scan_in`` and ``scan_out`` have 5 ns outside. Shift mode met setup with 3.26
-ns of slack at SS and hold with 9.5 ps at FF (``signoff-8``). Sign-off holds
+The chains hold 15,271 of the 15,294 flip-flops (``route-8``). The other 23
+are the asynchronous flip-flops of the reset synchronizers, which are in no
+chain. Shift runs at 100 MHz, a 10 ns period on both clocks
+(``constraints/sct_shift.sdc``), at either grade, with ``scan_en`` held high
+and the same port shares as function mode, so ``scan_in`` and ``scan_out``
+have 5 ns outside. Shift mode met setup with 3.30 ns of slack at SS and hold
+with 2.9 ps at FF (``signoff-9``, ``signoff-10``). Sign-off holds
 ``scan_en`` constant in each mode, so its own switching between shift and
 capture is not timed.
 
@@ -344,13 +395,14 @@ Timing the block at the top
 Your timing of the block matches sign-off's when you time it with propagated
 clocks, parasitics from the final routes and the block's own constraints:
 
-* Clocks of 714 ps (``core_clk``) and 5 ns (``cfg_clk``) in function mode and
-  10 ns for both in shift mode, with 21 ps setup and 8 ps hold uncertainty.
+* Clocks of 714 ps at 1.40 GHz or 666 ps at 1.50 GHz (``core_clk``) and 5 ns
+  (``cfg_clk``) in function mode, and 10 ns for both in shift mode, with 21 ps
+  setup and 8 ps hold uncertainty at either grade.
 * ``scan_en`` at 0 by case analysis in function mode, at 1 in shift mode.
 * Derates of 5% early and late on cells and nets, and 10% on the replay buffer
   macros, whose timing view is typical only.
 * Between ``cfg_clk`` and ``core_clk`` in both directions, a maximum delay of
-  one ``core_clk`` period (714 ps, or 10 ns in shift mode) with
+  one ``core_clk`` period (714 or 666 ps, or 10 ns in shift mode) with
   ``-ignore_clock_latency``, and no hold check. These paths are the register
   port's request and acknowledge synchronizers, the address, write data and
   read data that they qualify, and the core reset status. Do not declare the
@@ -359,32 +411,34 @@ clocks, parasitics from the final routes and the block's own constraints:
 * From ``core_rst_n`` a maximum delay of one ``core_clk`` period, and from
   ``cfg_rst_n`` one ``cfg_clk`` period (5 ns), with ``-ignore_clock_latency``
   and no hold check. Each pin reaches only its own synchronizer. The
-  ``core_rst_n`` path inside the block takes 234 ps at SS, with 483.9 ps of
-  slack (``signoff-8``).
+  ``core_rst_n`` path inside the block takes 329 ps at SS, with 379.7 ps of
+  slack at 1.40 GHz and 331.7 ps at 1.50 GHz (``signoff-9``, ``signoff-10``).
 * The port budgets of the section above, against the register nearest the
   mean clock arrival.
 
 ``constraints/sct_func.sdc`` and ``constraints/sct_shift.sdc`` hold these lines
-and find the reference registers with the sign-off command's procedures. If
-your top has other paths between the same two clocks, limit the crossing and
-reset exceptions to the block's instance.
+and find the reference registers with the sign-off command's procedures.
+``sct_func.sdc`` takes the ``core_clk`` period in ps from ``CORE_PERIOD_PS``
+(714 or 666), as a Tcl variable or from the environment, and stops with an
+error when it is not set. If your top has other paths between the same two
+clocks, limit the crossing and reset exceptions to the block's instance.
 
-The hand-off constraints ``sct_func.sdc`` and ``sct_shift.sdc`` beside the
-views hold the block's clocks, case analysis, drivers, loads, derates and
-exceptions, with every port delay written as a number. They need none of the
-sign-off command's procedures. Set ``sct_corner`` to SS or FF before you
-read one. Sign-off counts each port budget from the register of the port's
-clock that is nearest the mean clock arrival, and takes that register's late
-arrival for maximum delays and its early arrival for minimum delays. The
-hand-off files do the same with numbers, and each file's header names the
-register and its arrivals. On ``route-7`` the worst port of each interface
-read by the views lies within 9.6 ps of sign-off (``release-3``). The views read setup up to 2.6 ps better
-(``dm0_valid`` at FF) and up to 9.6 ps worse (``adc1_q[1]`` at SS), and hold
-up to 3.9 ps better (``adc0_i[6]`` at FF). The difference comes from the
-router's extraction, which the delivered SPEF carries. Keep 6 ps of extra
-setup and 5 ps of extra hold margin at the block's pins when you time it by
-its views. The worst port of each interface is in ``arcs.txt``; other ports
-were not compared on ``route-7``.
+The hand-off constraints beside the views are ``sct_func_1400.sdc`` and
+``sct_func_1500.sdc`` for function mode, one per grade, and ``sct_shift.sdc``
+for shift mode. Each function-mode file names its grade and period in its
+header, and every port delay in it holds that period's budgets, so read the
+file of the grade that you time. The files hold the block's clocks, case
+analysis, drivers, loads, derates and exceptions, with every port delay
+written as a number. They need none of the sign-off command's procedures. Set
+``sct_corner`` to SS or FF before you read one. Sign-off counts each port
+budget from the register of the port's clock that is nearest the mean clock
+arrival, and takes that register's late arrival for maximum delays and its
+early arrival for minimum delays. The hand-off files do the same with numbers,
+and each file's header names the register and its arrivals. The views of
+``route-8`` are read back at both grades, and the worst port of each interface
+read by the views lies within the check's bound of 15 ps of sign-off at each
+grade (``release-4``). The worst port of each interface is in ``arcs_1400.txt``
+and ``arcs_1500.txt``. Other ports were not compared.
 
 Hand-off views
 --------------
@@ -394,34 +448,44 @@ Hand-off views
 and SHA-256 checksum, and ``make check_views`` reads the views back against
 the RTL ports and the final DEF. Before you use a set of views, check that the
 netlist's checksum in its ``MANIFEST`` is that of the layout you integrate
-(``route-7``: ``a376a69ad49a...``). Release 1.1 is ``route-6``
-(``835b16a3c0da...``) and release 1.0 is ``route-5`` (``1fff5c5386c9...``).
+(``route-8``: ``ef19626160e0...``). Release 1.2 is ``route-7``
+(``a376a69ad49a...``), release 1.1 is ``route-6`` (``835b16a3c0da...``) and
+release 1.0 is ``route-5`` (``1fff5c5386c9...``). ``make views`` compares each
+grade against its own sign-off timing folder, which ``SIGNOFF_TIMING`` names
+for 1.40 GHz and ``SIGNOFF_TIMING_1500`` for 1.50 GHz.
 
-=================== ================= ================================================
-View                File              Carries
-=================== ================= ================================================
-Layout              ``sct.gds``       the final layout merged with the standard cells'
-                                      layouts. The SRAM macros stay black boxes,
-                                      so their layouts are merged at the top.
-Abstract            ``sct.lef``       the outline, the signal and supply pins, and
-                                      obstructions over the layers that the block
-                                      uses, cut open at the pins and M7 straps
-Timing, slow        ``sct_slow.lib``  a timing model at SS in function mode, from the
-                                      final database and parasitics
-Timing, fast        ``sct_fast.lib``  the same at FF
-Netlist             ``sct.v``         the final netlist
-Parasitics          ``sct.spef``      the extraction of the final routes
-Constraints         ``sct_func.sdc``, the hand-off constraints of function and scan
-                    ``sct_shift.sdc`` shift mode, at SS and FF
-Arcs                ``arcs.txt``      each interface's worst slack by the views beside
-                                      sign-off's
-=================== ================= ================================================
+=================== ====================== ===========================================
+View                File                   Carries
+=================== ====================== ===========================================
+Layout              ``sct.gds``            the final layout merged with the standard
+                                           cells' layouts. The SRAM macros stay black
+                                           boxes, so their layouts are merged at the
+                                           top.
+Abstract            ``sct.lef``            the outline, the signal and supply pins,
+                                           and obstructions over the layers that the
+                                           block uses, cut open at the pins and M7
+                                           straps
+Timing, slow        ``sct_slow.lib``       a timing model at SS in function mode, from
+                                           the final database and parasitics
+Timing, fast        ``sct_fast.lib``       the same at FF
+Netlist             ``sct.v``              the final netlist
+Parasitics          ``sct.spef``           the extraction of the final routes
+Constraints         ``sct_func_1400.sdc``, the hand-off constraints of function mode
+                    ``sct_func_1500.sdc``  at each grade, at SS and FF
+Constraints, shift  ``sct_shift.sdc``      the hand-off constraints of scan shift
+                                           mode, at SS and FF
+Arcs                ``arcs_1400.txt``,     each interface's worst slack by the views
+                    ``arcs_1500.txt``      beside sign-off's, at each grade
+=================== ====================== ===========================================
 
-The timing views are written from the function-mode constraints without their
-input drivers (``constraints/sct_views.sdc``), so your own drivers apply. Their
-arcs include the block's clock tree, so time them with propagated clocks. The
+One set of timing views serves both grades. ``make views`` writes them at each
+grade's period and stops unless the two are equal byte for byte. The timing
+views are written from the function-mode constraints without their input
+drivers (``constraints/sct_views.sdc``), so your own drivers apply. Their arcs
+include the block's clock tree, so time them with propagated clocks. The
 crossings between the two clocks lie wholly inside the block, so only the
 netlist with its parasitics shows them to your timer. The views hold none of
 the block's exceptions, so apply the crossing and reset bounds above at your
-top. A reset port's setup arc counts from the clock pin, so the views read it
-better than sign-off by the latency that ``arcs.txt`` gives.
+top, with the ``core_clk`` period of your grade. A reset port's setup arc
+counts from the clock pin, so the views read it better than sign-off by the
+latency that the grade's arcs file gives.

@@ -8,8 +8,9 @@ import re
 import shlex
 import subprocess
 import sys
-import tomllib
 from pathlib import Path
+
+from signoff_benches import extra_benches
 
 ROOT = Path(__file__).resolve().parents[2]
 TOP = "sct_macro_clock_tb"
@@ -97,11 +98,10 @@ def stop(message):
 
 
 def bench_runs():
-    config = tomllib.loads((ROOT / "signoff" / "sct.toml").read_text())
-    for extra in config.get("extra_bench", []):
+    for extra in extra_benches():
         if extra["top"] == TOP:
             return extra["files"], extra["plusargs"]
-    stop(f"signoff/sct.toml has no extra bench with top {TOP}")
+    stop(f"signoff/sct.toml and its included files have no extra bench with top {TOP}")
 
 
 def copy_rtl(folder, rtl):

@@ -6,9 +6,10 @@ import json
 import re
 import subprocess
 import sys
-import tomllib
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
+
+from signoff_benches import extra_benches
 
 ROOT = Path(__file__).resolve().parents[2]
 CELL_MODELS = ["tb/ICGx1_ASAP7_75t_R.sv", "models/ICGx8DC_ASAP7_75t_R.sv"]
@@ -66,8 +67,7 @@ def design_sources(work, drop_guard):
 
 
 def reset_bench():
-    config = tomllib.loads((ROOT / "signoff" / "sct.toml").read_text())
-    for bench in config.get("extra_bench", []):
+    for bench in extra_benches():
         if bench["top"] == "sct_reset_tb":
             return bench
     stop("signoff/sct.toml has no sct_reset_tb bench")

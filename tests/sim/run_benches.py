@@ -6,8 +6,9 @@ import json
 import shlex
 import subprocess
 import sys
-import tomllib
 from pathlib import Path
+
+from signoff_benches import extra_benches
 
 ROOT = Path(__file__).resolve().parents[2]
 CLOCK_GATE_MODELS = ["tb/ICGx1_ASAP7_75t_R.sv", "models/ICGx8DC_ASAP7_75t_R.sv"]
@@ -15,9 +16,8 @@ CLOCK_GATE_MODELS = ["tb/ICGx1_ASAP7_75t_R.sv", "models/ICGx8DC_ASAP7_75t_R.sv"]
 
 def benches():
     design = json.loads((ROOT / "design.json").read_text())
-    config = tomllib.loads((ROOT / "signoff" / "sct.toml").read_text())
     found = [(design["bench"]["top"], design["bench"]["files"], design["bench"]["plusargs"])]
-    for extra in config.get("extra_bench", []):
+    for extra in extra_benches():
         found.append((extra["top"], extra["files"], extra["plusargs"]))
     return design["files"], found
 

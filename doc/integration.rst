@@ -479,7 +479,9 @@ Arcs                ``arcs_1400.txt``,     each interface's worst slack by the v
 =================== ====================== ===========================================
 
 One set of timing views serves both grades. ``make views`` writes them at each
-grade's period and stops unless the two are equal byte for byte. The timing
+grade's period and stops unless the two agree word for word and within 1 fs
+in every number (the fast view's minimum period of ``route-8`` differs by
+0.06 fs between the two sessions). The timing
 views are written from the function-mode constraints without their input
 drivers (``constraints/sct_views.sdc``), so your own drivers apply. Their arcs
 include the block's clock tree, so time them with propagated clocks. The

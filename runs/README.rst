@@ -102,6 +102,8 @@ Records
 * ``route-8.png``: the final layout of route-8
 * ``signoff-9.rst``: the whole runs on route-8 with ``--record`` at 1.40 GHz
   (signoff-9) and 1.50 GHz (signoff-10), both SIGNOFF PASS
+* ``ci-5.rst``: ``.ci/run`` from a clean clone of release 1.3, 32.5 minutes,
+  both grades judged
 * ``release-4.rst``: release 1.3 at commit ``2497b60``, ``make signoff`` with
   ``--release`` from a clean clone at both grades, the own checks, the views
   of both grades, and release 1.2 against release 1.3

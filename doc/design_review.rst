@@ -213,8 +213,10 @@ G6    The 1.50 GHz grade needs its own design      minor    ``design_1500.json``
 O1    Register skew rose from 27.5 to 39.5 ps and  minor    Cause: 11 memory feeds on one level-3    ``make skew-tree`` on route-7 and
       port skew from 13.8 to 25.3 ps on route-7             branch (``clknet_leaf_0_core_clk``). A   route-6 (``grade-1``); own check
                                                             rule of two feeds a branch with pads     ``clock_skew`` on route-8, 28.2 ps
-                                                            lost 66 ps at the read gather and was
-                                                            not kept; the tap rule is unchanged
+                                                            raised insertion to 312.7 ps and ended
+                                                            66.4 ps short at the read gather (ECO
+                                                            without repeaters), so it was not kept;
+                                                            the tap rule is unchanged
 O2    The tree stage's -96.9 ps before its repair  minor    Traced to the memory gate enables and    route-7's tree log (``grade-1``)
       was not traced                                        write data, which placement times on an
                                                             ideal clock

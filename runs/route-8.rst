@@ -74,8 +74,8 @@ Trial                           Result                           Why not kept
 Tap search with at most two     register skew 32.9 ps, insertion ECO on sign-off's extraction
 feeds on a branch below the     312.7 / 219.6 ps, SLVT 24.6%;    ended at -66.4 ps (read gather)
 trunk, a 2 ps bound on the      8 memories on the trunk, padded
-registers a feed slows, pads    with up to 6 buffers
-to the aim, balance after
+registers a feed slows, pads    with up to 6 buffers; that ECO
+to the aim, balance after       had no repeater step yet
 Wires broken at 100 um in       5,412 buffers; global routes     the route stage stopped at
 placement and ECO               -78.6 and -74.2 ps               -18.7 ps
 Memory read wires timed 1.9     placement -107.2 ps (total       stopped at placement

@@ -1,5 +1,5 @@
 route-8: the layout of release 1.3, closed at 666 ps
-===================================================
+====================================================
 
 route-8 is rebuilt from synthesis at 666 ps with the 1.3 RTL (the output
 FIFO sized from the beats in flight and ``fft_ready`` kept off its space

@@ -21,6 +21,7 @@ include tests/sim/random_starts.mk
 include tests/power/macro_clock.mk
 include tests/sim/macro_clock_tb.mk
 include tests/rtl/output_depth.mk
+include tests/spares/spares.mk
 
 .PHONY: all ci model lint bench lock synth early-synth early signoff check_power_sources routed_signoff
 
@@ -85,7 +86,7 @@ routed_signoff: $(RESULTS)/final.odb
 # Every own check runs even where sign-off or another check fails, and any failure fails the target.
 OWN_CHECKS_ALL := own-checks own-checks-selftest scan-shift scan-shift-selftest fourstate fourstate-final \
 	fourstate-final-selftest equiv-final macro-clock macro-clock-selftest macro-clock-bench-selftest \
-	output-depth-selftest
+	output-depth-selftest spare-check spare-check-selftest floorplan-check-selftest
 
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 7

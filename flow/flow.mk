@@ -27,6 +27,11 @@ SETUP := $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/flow.mk $(PNR_SETUP_HOOK)
 floorplan: $(RESULTS)/pdn.odb
 place: $(RESULTS)/placed.odb $(RESULTS)/placed.png
 
+# Spare cell check after each stage from placement on
+# The count is the grid's, so that a lost module fails even where its neighbours still reach.
+SPARE_MODULES := 98
+SPARE_STAGE_CHECK = python3 scripts/spare_check.py --modules $(FLOW_DIR)/spare_module.tsv --min-modules $(SPARE_MODULES) --def
+
 # Outline, rows and tracks
 $(RESULTS)/floorplan.odb: $(FLOW_DIR)/floorplan.tcl $(SETUP) $(NETLIST) $(SDC)
 	@mkdir -p $(RESULTS)
@@ -47,6 +52,7 @@ $(RESULTS)/pdn.odb: $(FLOW_DIR)/pdn.tcl $(RESULTS)/pins.odb $(SETUP)
 # Scan, placement and repair
 $(RESULTS)/placed.odb: $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tcl $(RESULTS)/pdn.odb $(SETUP) $(SDC)
 	INPUT_DB=$(RESULTS)/pdn.odb $(PNR) $(FLOW_DIR)/place.tcl 2>&1 | tee $(RESULTS)/place.log; test $${PIPESTATUS[0]} -eq 0
+	$(SPARE_STAGE_CHECK) $(RESULTS)/placed.def | tee $(RESULTS)/placed_spares.log; test $${PIPESTATUS[0]} -eq 0
 
 # Picture of the placed design
 $(RESULTS)/placed.png: $(FLOW_DIR)/picture.tcl $(RESULTS)/placed.odb
@@ -68,14 +74,17 @@ gds: $(RESULTS)/final.gds
 # Clock tree, timing repair at both corners
 $(RESULTS)/cts.odb: $(FLOW_DIR)/cts.tcl $(RESULTS)/placed.odb $(SETUP) $(SDC)
 	INPUT_DB=$(RESULTS)/placed.odb $(PNR) $(FLOW_DIR)/cts.tcl 2>&1 | tee $(RESULTS)/cts.log; test $${PIPESTATUS[0]} -eq 0
+	$(SPARE_STAGE_CHECK) $(RESULTS)/cts.def | tee $(RESULTS)/cts_spares.log; test $${PIPESTATUS[0]} -eq 0
 
 # Global and detailed routing, antenna check
 $(RESULTS)/routed.odb: $(FLOW_DIR)/route.tcl $(RESULTS)/cts.odb $(SETUP) $(SDC)
 	INPUT_DB=$(RESULTS)/cts.odb $(PNR) $(FLOW_DIR)/route.tcl 2>&1 | tee $(RESULTS)/route.log; test $${PIPESTATUS[0]} -eq 0
+	$(SPARE_STAGE_CHECK) $(RESULTS)/routed.def | tee $(RESULTS)/routed_spares.log; test $${PIPESTATUS[0]} -eq 0
 
 # Timing ECO on the extracted routes, fill, final database, DEF and netlist
 $(RESULTS)/final.odb: $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(RESULTS)/routed.odb $(SETUP) $(SDC)
 	INPUT_DB=$(RESULTS)/routed.odb $(PNR) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(RESULTS)/eco.log; test $${PIPESTATUS[0]} -eq 0
+	$(SPARE_STAGE_CHECK) $(RESULTS)/final.def | tee $(RESULTS)/final_spares.log; test $${PIPESTATUS[0]} -eq 0
 
 # GDS merge with the cells' layouts
 # The memories ship no layout and stay black boxes with their LEF pins.

@@ -27,14 +27,19 @@ foreach chain {0 1} {
 }
 
 # Pair the macros face to face
-# West to east, each pair is MY then R0, so both pin edges face the channel between them.
+# West to east, each north pair is MY then R0 and each south pair R180 then MX, so both pin edges
+# face the channel between them. The south row is mirrored top to bottom, because the read
+# outputs lie in the lower 37 um of the pin edge and must face the band in both rows.
 # Pairs stand back to back without a gap, since those edges have no pins.
 set macro_width 33.25
 set macro_height 84.0
 set channel_width 10.8
 set pair_width [expr {2 * $macro_width + $channel_width}]
 
-set row_y [dict create 0 [expr {$core_top - $macro_height}] 1 $core_bottom]
+# Raise the mirrored south row by half an M4 track pitch
+# Flipped top to bottom at the core's edge, the macro's M4 pins lie 24 nm off the tracks and the
+# router finds no access to them.
+set row_y [dict create 0 [expr {$core_top - $macro_height}] 1 [expr {$core_bottom + 0.024}]]
 set channels {}
 foreach chain {0 1} {
   set y [dict get $row_y $chain]
@@ -43,10 +48,10 @@ foreach chain {0 1} {
     set pair [expr {$index / 2}]
     set x [expr {$core_left + $pair * $pair_width}]
     if {$index % 2 == 0} {
-      set orientation MY
+      set orientation [expr {$chain == 0 ? "MY" : "R180"}]
       lappend channels [list [expr {$x + $macro_width}] $y]
     } else {
-      set orientation R0
+      set orientation [expr {$chain == 0 ? "R0" : "MX"}]
       set x [expr {$x + $macro_width + $channel_width}]
     }
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact

@@ -27,8 +27,8 @@ own-checks: $(MEASURE_FIGURES)
 	$(OWN_CHECKS) $(MEASURE_DIR) $(foreach mode,$(MEASURE_MODES),--mode $(mode)=constraints/sct_$(mode).sdc) \
 	  --pending signoff/pending
 
-# Show that the checks pass on good figures, fail on an SLVT share of 40% and on absent figures, and
-# leave the SLVT share open where the pending list names it
+# Show that the checks pass on good figures, fail on an SLVT share of 40%, on a spare pin on a clock
+# tree and on absent figures, and leave the SLVT share open where the pending list names it
 # The folder absent does not exist, and every check must fail on it.
 OWN_CHECKS_TEST_MODES := --mode func=$(OWN_CHECKS_TESTS)/clock_path.sdc --mode shift=$(OWN_CHECKS_TESTS)/clock_path.sdc
 
@@ -49,6 +49,7 @@ own-checks-selftest:
 	$(OWN_CHECKS) $(OWN_CHECKS_TESTS)/good $(OWN_CHECKS_TEST_MODES) --pending $(OWN_CHECKS_TESTS)/pending
 	$(call own_checks_expect,slvt,pending,1,FAIL,slvt_share)
 	$(call own_checks_expect,slvt,pending_slvt,0,OPEN,slvt_share)
+	$(call own_checks_expect,spare_clock,pending,1,FAIL,clock_skew macro_clock_offset clock_insertion clock_slew)
 	$(call own_checks_expect,absent,pending,1,FAIL,figures utilization slvt_share clock_skew macro_clock_offset clock_insertion clock_slew)
 	@echo "own-checks-selftest: PASS"
 
@@ -111,3 +112,13 @@ tap-compare: flow/tap_compare.tcl
 	@test -f $(RESULTS)/tap_search.tsv || { echo "tap-compare: $(RESULTS)/tap_search.tsv does not exist"; exit 1; }
 	INPUT_DB=$(TAP_LAYOUT) TAP_SPEF=$(TAP_SPEF) SDC=constraints/sct_func.sdc $(PNR) flow/tap_compare.tcl 2>&1 \
 	  | tee $(RESULTS)/tap_compare.log; test $${PIPESTATUS[0]} -eq 0
+
+# Memory read path slack of each macro at the slow corner
+# PATHS_LAYOUT and PARASITICS name the layout and its SPEF; CORE_PERIOD_PS gives the grade.
+.PHONY: read-paths
+read-paths: flow/read_paths.tcl
+	@test -f $(PATHS_LAYOUT) || { echo "read-paths: $(PATHS_LAYOUT) does not exist"; exit 1; }
+	@test -f $(PARASITICS) || { echo "read-paths: PARASITICS must name a SPEF file"; exit 1; }
+	@mkdir -p $(PATHS_DIR)
+	INPUT_DB=$(PATHS_LAYOUT) SDC=constraints/sct_func.sdc READ_PATHS_OUT=$(PATHS_DIR)/read_$(CORE_PERIOD_PS).tsv \
+	  $(PNR) flow/read_paths.tcl 2>&1 | tee $(PATHS_DIR)/read_$(CORE_PERIOD_PS).log; test $${PIPESTATUS[0]} -eq 0

@@ -23,7 +23,11 @@ foreach group {cell tap filler macro slvt lvt rvt} {
   set count($group) 0
   set area($group) 0.0
 }
+set spare_cells 0
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_cells
+  }
   set master [$inst getMaster]
   set name [$master getName]
   set type [$master getType]
@@ -93,11 +97,19 @@ foreach clock [all_clocks] {
 }
 
 # Trace each clock tree from its port
-# Buffers, inverters and clock gates are followed, and every other pin ends a branch.
+# Buffers, inverters and clock gates are followed, and every other pin ends a branch. Spare cells
+# are set aside by name, and any of their pins that a tree reaches is counted against it.
 set sink_pins {}
+set spare_registers 0
 foreach pin [all_registers -clock_pins] {
-  dict set sink_pins [get_full_name $pin] [[[sta::sta_to_db_inst [get_property $pin instance]] getMaster] isBlock]
+  set inst [sta::sta_to_db_inst [get_property $pin instance]]
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_registers
+    continue
+  }
+  dict set sink_pins [get_full_name $pin] [[$inst getMaster] isBlock]
 }
+set spare_clock_pins {}
 set traced {}
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
@@ -115,6 +127,10 @@ foreach clock [all_clocks] {
       lappend nets($clock_name) $net
       foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
         set pin_name [get_full_name $pin]
+        if {[string match spare_* [get_full_name [get_property $pin instance]]]} {
+          lappend spare_clock_pins "$pin_name ($clock_name)"
+          continue
+        }
         if {[dict exists $sink_pins $pin_name]} {
           lappend tree($clock_name) [list $pin [expr {[dict get $sink_pins $pin_name] ? "macro" : "register"}]]
           dict set traced $pin_name $clock_name
@@ -149,6 +165,14 @@ set untraced [expr {[dict size $sink_pins] - [dict size $traced]}]
 row figure - - untraced_sinks $untraced
 if {$untraced > 0} {
   puts "measure: $untraced register or macro clock pins lie on no clock tree"
+}
+row figure - - spare_cells $spare_cells
+row figure - - spare_registers $spare_registers
+row figure - - spare_clock_pins [llength $spare_clock_pins]
+puts "measure: $spare_cells spare cells and $spare_registers spare register clock pins set aside,\
+  [llength $spare_clock_pins] spare pins on a clock tree"
+foreach entry [lrange $spare_clock_pins 0 9] {
+  puts "measure: spare pin on a clock tree: $entry"
 }
 
 # Measure each corner

@@ -137,3 +137,4 @@ if {$antennas > 0} {
 
 # Save the routed design for the ECO stage
 write_db [file join $results routed.odb]
+write_def [file join $results routed.def]

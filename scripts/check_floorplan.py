@@ -27,9 +27,14 @@ EDGES = [
     ("south", r"cfg_|core_clk|core_rst_n|scan_"),
 ]
 
-# DEF orientations of R0 and MY
-R0 = "N"
-MY = "FN"
+# Orientations of each chain's macro pairs, west to east
+# The south row is mirrored top to bottom, so that both rows' read pins face the band. The macro's
+# pins lie on its west edge in R0, so the west macro of a pair must stand in MY or R180, and the
+# east one in R0 or MX, for the pair to face its channel.
+ORIENTATIONS = {0: ("MY", "R0"), 1: ("R180", "MX")}
+DEF_ORIENT = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
+CLOCK_PORTS = {"core_clk", "cfg_clk"}
+SPARE = "spare_"
 
 failures = []
 
@@ -203,9 +208,11 @@ def check_macros(design, cells):
         check(flush, f"chain {chain} macros are flush with the {edge} edge of the core")
         check(abs(row[0][0] - left) < 0.001, f"chain {chain} row starts at the west edge of the core")
         orientations = [c["orient"] for _, _, c in row]
-        expected = [MY, R0] * (len(row) // 2)
+        west, east = ORIENTATIONS[chain]
+        expected = [DEF_ORIENT[west], DEF_ORIENT[east]] * (len(row) // 2)
         check(orientations == expected,
-              f"chain {chain} macros stand in face-to-face pairs MY and R0 ({' '.join(orientations)})")
+              f"chain {chain} macros stand in face-to-face pairs {west} and {east}, "
+              f"{expected[0]} and {expected[1]} in DEF ({' '.join(orientations)})")
         for k in range(0, len(row) - 1, 2):
             channel = (row[k][0] + width, row[k][2]["y"], row[k + 1][0], row[k][2]["y"] + height)
             channels.append(channel)
@@ -353,7 +360,9 @@ def check_scan(design, cells):
         return [p for p, d in cells[master(inst)]["pins"].items() if d == "INPUT"]
 
     def clock_root(inst):
-        net = pin_net.get((inst, "CLK"))
+        return net_root(pin_net.get((inst, "CLK")))
+
+    def net_root(net):
         for _ in range(64):
             driver = drivers.get(net)
             if driver is None:
@@ -369,7 +378,21 @@ def check_scan(design, cells):
                 return None
         return None
 
-    flops = {name for name, c in components.items() if c["master"].startswith("SDF")}
+    # Set the spares aside by name
+    spares = {name for name in components if name.startswith(SPARE)}
+    spare_flops = {name for name in spares if components[name]["master"].startswith("SDF")}
+    flops = {name for name, c in components.items() if c["master"].startswith("SDF")} - spare_flops
+    print(f"check_floorplan: {len(spares)} spare cells set aside by name, {len(spare_flops)} of them flip-flops")
+
+    # Find every spare pin on a clock net
+    def clock_net(net):
+        return net_root(net) in CLOCK_PORTS or any(
+            pin in ("CLK", "clk") and inst not in spares for inst, pin in loads.get(net, []))
+
+    clocked = sorted(f"{inst}/{pin}" for (inst, pin), net in pin_net.items()
+                     if inst in spares and net is not None and clock_net(net))
+    check(not clocked, "no spare cell is on a clock net"
+          + (f" ({len(clocked)}, such as {clocked[0]})" if clocked else ""))
 
     def successors(net, end, depth=0):
         """Scan inputs and the chain's output that a net reaches through buffers."""
@@ -378,7 +401,7 @@ def check_scan(design, cells):
             if inst == "PIN":
                 if pin == end:
                     found.append((inst, pin))
-            elif inst in flops and pin == "SI":
+            elif (inst in flops or inst in spare_flops) and pin == "SI":
                 found.append((inst, pin))
             elif depth < 32 and re.match(r"(BUF|INV|CKINV|CKBUF|HB)", master(inst)):
                 found += successors(pin_net.get((inst, "Y")), end, depth + 1)
@@ -405,9 +428,13 @@ def check_scan(design, cells):
         check(order is not None and len(order) > 0,
               f"chain {k} runs from scan_in[{k}] to scan_out[{k}]"
               + (f" through {len(order)} flip-flops" if order else ""))
+    chained = sorted(seen & spare_flops)
+    check(not chained, "no spare flip-flop is on a scan chain"
+          + (f" ({len(chained)}, such as {chained[0]})" if chained else ""))
     if any(order is None for order in chains):
         return
-    check(seen == flops, f"every scan flip-flop is on a chain ({len(seen)} of {len(flops)})")
+    members = seen - spare_flops
+    check(members == flops, f"every scan flip-flop but the spares is on a chain ({len(members)} of {len(flops)})")
     lengths = [len(order) for order in chains[:CORE_CHAINS]]
     check(max(lengths) - min(lengths) <= 1,
           f"chains 0 to {CORE_CHAINS - 1} are balanced ({min(lengths)} to {max(lengths)} flip-flops)")

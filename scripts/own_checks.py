@@ -20,6 +20,7 @@ CORNERS = ("slow", "fast")
 DESIGN_KEYS = ("core_area_um2", "cell_count", "cell_area_um2", "tap_count", "tap_area_um2",
                "macro_count", "macro_area_um2", "utilization_pct", "slvt_count_pct",
                "slvt_area_pct", "untraced_sinks")
+SPARE_KEYS = ("spare_cells", "spare_registers", "spare_clock_pins")
 CLOCK_KEYS = ("sinks", "unclocked_sinks", "latency_min_ps", "latency_mean_ps", "latency_max_ps",
               "skew_ps", "earliest_sink", "latest_sink", "report_setup_skew_ps",
               "report_hold_skew_ps")
@@ -88,7 +89,7 @@ class Figures:
 
     def complete(self):
         """Report every figure that a check needs and the file lacks."""
-        missing = [f"{self.mode}: no {key}" for key in DESIGN_KEYS if key not in self.design]
+        missing = [f"{self.mode}: no {key}" for key in DESIGN_KEYS + SPARE_KEYS if key not in self.design]
         if not self.periods:
             missing.append(f"{self.mode}: no clock")
         for clock in self.periods:
@@ -212,8 +213,26 @@ def clock_cases(modes):
     return cases, incomplete
 
 
+def spare_pins_on_trees(modes):
+    """Spare cells set aside by name in each mode, and the spare pins that a clock tree reaches."""
+    clocked = {}
+    for mode, figures in modes.items():
+        if not all(key in figures.design for key in SPARE_KEYS):
+            continue
+        cells, registers, pins = (figures.design[key] for key in SPARE_KEYS)
+        print(f"  {mode}: {cells:.0f} spare cells and {registers:.0f} spare register clock pins set aside by name,"
+              f" {pins:.0f} spare pins on a clock tree")
+        if pins != 0 and math.isfinite(pins):
+            clocked[mode] = pins
+    return clocked
+
+
 def check_clocks(report, modes, sdcs):
     cases, incomplete = clock_cases(modes)
+    clocked = spare_pins_on_trees(modes)
+    spares = "spare pins on a clock tree (" + ", ".join(f"{pins:.0f} in {mode}" for mode, pins in clocked.items()) + ")"
+    if clocked:
+        incomplete = True
     for mode, corner, clock, figures, _ in cases:
         spread = "".join(f", {role}s {figures[f'{role}_latency_min_ps']:.1f} to {figures[f'{role}_latency_max_ps']:.1f}"
                          for role in ("register", "macro") if f"{role}_latency_min_ps" in figures)
@@ -226,7 +245,7 @@ def check_clocks(report, modes, sdcs):
     # Skew between the register clock pins
     skew_bar = f"at most {CLOCK_SKEW_PS:g} ps between registers at every corner and mode"
     if incomplete or not cases or any("register_latency_min_ps" not in case[3] for case in cases):
-        report.broken("clock_skew", "figures missing or sinks without a clock arrival", skew_bar)
+        report.broken("clock_skew", spares if clocked else "figures missing or sinks without a clock arrival", skew_bar)
     else:
         def register_skew(case):
             return case[3]["register_latency_max_ps"] - case[3]["register_latency_min_ps"]
@@ -244,7 +263,7 @@ def check_clocks(report, modes, sdcs):
                 " and never after the latest")
     macro_cases = [case for case in cases if "macro_latency_min_ps" in case[3]]
     if incomplete or not macro_cases:
-        report.broken("macro_clock_offset", "figures missing or no clock reaches a macro", lead_bar)
+        report.broken("macro_clock_offset", spares if clocked else "figures missing or no clock reaches a macro", lead_bar)
     else:
         def lead(case):
             return case[3]["register_latency_min_ps"] - case[3]["macro_latency_min_ps"]
@@ -260,7 +279,8 @@ def check_clocks(report, modes, sdcs):
     # Insertion delay
     insertion_bar = ", ".join(f"at most {value:g} ps at {corner}" for corner, value in CLOCK_INSERTION_PS.items())
     if incomplete or not cases:
-        report.broken("clock_insertion", "figures missing or sinks without a clock arrival", insertion_bar)
+        report.broken("clock_insertion", spares if clocked else "figures missing or sinks without a clock arrival",
+                      insertion_bar)
     else:
         worst = {}
         over = []
@@ -291,7 +311,8 @@ def check_clocks(report, modes, sdcs):
                                                       for value, patterns in mode_limits) or "the libraries' limit")
                              for mode, mode_limits in limits.items())
     if incomplete or errors or not cases:
-        report.broken("clock_slew", "figures missing, sinks without a clock arrival or limits not read", slew_bar)
+        report.broken("clock_slew", spares if clocked
+                      else "figures missing, sinks without a clock arrival or limits not read", slew_bar)
         return
     worst = None
     over = []

@@ -31,6 +31,8 @@ SHIFT_HALF_PERIOD_NS = 5.0
 EXTRA_CYCLES = 8
 TRACE_DEPTH = 64
 BENCH_TOP = "scan_shift_tb"
+SPARE = "spare_"
+SELFTEST_SPARE = "spare_selftest_flop"
 
 INSTANCE = re.compile(r"\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+|[^()\s]+)\s*\)")
@@ -224,9 +226,12 @@ def clock_root(net, netlist, driven):
 # Structural check of the chain file against the netlist
 def check_structure(netlist, chains, models):
     problems = []
-    flops = {name for name, (cell, _, _, _) in netlist.instances.items() if cell.startswith("SDF")}
+    spares = {name for name in netlist.instances if name.startswith(SPARE)}
+    spare_flops = {name for name in spares if netlist.instances[name][0].startswith("SDF")}
+    flops = {name for name, (cell, _, _, _) in netlist.instances.items() if cell.startswith("SDF")} - spare_flops
     unchained = [name for name, (cell, _, _, _) in netlist.instances.items() if re.match(r"(DFF|DHL|DLL)", cell)]
     say(f"netlist holds {len(flops)} scan flops and {len(unchained)} other sequential cells")
+    say(f"{len(spares)} spare cells set aside by name, {len(spare_flops)} of them scan flops")
 
     # Only the asynchronous flops of the reset synchronizers may stay out of the chains
     plain = [name for name in unchained if not netlist.instances[name][0].startswith("DFFASR")]
@@ -241,7 +246,9 @@ def check_structure(netlist, chains, models):
         for position, name in enumerate(order):
             seen[name].append((chain, position))
     for name, places in seen.items():
-        if name not in flops:
+        if name in spare_flops:
+            problems.append(f"chain {places[0][0]} position {places[0][1]}: spare flop {name} is on a scan chain")
+        elif name not in flops:
             problems.append(f"chain {places[0][0]} position {places[0][1]}: {name} is not a scan flop of the netlist")
         if len(places) > 1:
             problems.append(f"{name} is in the chain file {len(places)} times")
@@ -251,8 +258,19 @@ def check_structure(netlist, chains, models):
     total = sum(len(order) for order in chains.values())
     say(f"chain file holds {total} flops in {len(chains)} chains")
 
-    # Trace every link and the clock of every flop
+    # Find every spare pin on a clock net
     driven = netlist.drivers(models)
+    clocked = []
+    for name in sorted(spares):
+        for pin, net in netlist.instances[name][1].items():
+            for bit in net.strip("{}").split(","):
+                root = clock_root(bit.strip(), netlist, driven) if bit.strip() else None
+                if root is not None:
+                    clocked.append(f"{name}/{pin} on {root}")
+    if clocked:
+        problems.append(f"{len(clocked)} spare pins are on a clock net, first {clocked[0]}")
+
+    # Trace every link and the clock of every flop
     link_faults = defaultdict(list)
     for chain, order in sorted(chains.items()):
         previous = ("port", f"scan_in[{chain}]")
@@ -496,6 +514,66 @@ def write_cut_netlist(netlist, chains, chain, position, kind, path):
     return name
 
 
+# Add a spare flop to a copy of the netlist
+# On a chain it stands ahead of one flop and takes that flop's clock and enable. On a clock net it
+# takes only that flop's clock.
+def write_spare_netlist(netlist, chains, chain, position, case, path):
+    order = chains.get(chain)
+    if not order or not 0 < position < len(order):
+        raise CheckFailed(f"chain {chain} has no position {position} for a spare")
+    name = order[position]
+    _, pins, start, end = netlist.instances[name]
+
+    def net(pin):
+        value = pins.get(pin, "")
+        return value + " " if value.startswith("\\") else value
+
+    text = netlist.text
+    declaration = ""
+    if case == "chain":
+        link = f"{SELFTEST_SPARE}_link"
+        connections = f".CLK({net('CLK')}), .D(1'b0), .SE({net('SE')}), .SI({net('SI')}), .QN({link})"
+        statement = text[start:end]
+        rewired = re.sub(r"\.SI\(\s*(\\\S+\s|[^()\s]+)\s*\)", lambda _: f".SI({link})", statement, count=1)
+        if rewired == statement:
+            raise CheckFailed(f"no SI pin found on {name}")
+        text = text[:start] + rewired + text[end:]
+        declaration = f"  wire {link};\n"
+    else:
+        connections = f".CLK({net('CLK')}), .D(1'b0), .SE(1'b0), .SI(1'b0), .QN()"
+    tail = text.rindex("endmodule")
+    path.write_text(text[:tail] + declaration + f"  SDFHx1_ASAP7_75t_R {SELFTEST_SPARE} ({connections});\n" + text[tail:])
+    return name
+
+
+def spare_selftest(arguments, netlist, chains, models, work, started):
+    chain = arguments.cut_chain if arguments.cut_chain is not None else 7
+    position = arguments.cut_position
+    if position is None:
+        position = len(chains.get(chain, [])) // 2
+    path = work / f"spare_{arguments.spare_case}.v"
+    name = write_spare_netlist(netlist, chains, chain, position, arguments.spare_case, path)
+    copied = {number: list(order) for number, order in chains.items()}
+    if arguments.spare_case == "chain":
+        copied[chain].insert(position, SELFTEST_SPARE)
+        say(f"self-test: {SELFTEST_SPARE} stitched into chain {chain} ahead of {name} in {path.name} and the chain list")
+        expected = "is on a scan chain"
+    else:
+        say(f"self-test: {SELFTEST_SPARE} clocked from the clock net of {name} in {path.name}")
+        expected = "on a clock net"
+    problems = check_structure(Netlist(path), copied, models)
+    for problem in problems:
+        say(f"FAIL: {problem}")
+    elapsed = time.monotonic() - started
+    found = [problem for problem in problems if expected in problem]
+    others = [problem for problem in problems if "spare" not in problem]
+    if found and not others:
+        say(f"self-test PASS: the spare {arguments.spare_case} case failed the structural check, and nothing else failed, {elapsed:.0f} s")
+        return
+    say(f"self-test FAIL: expected a fault that says '{expected}' and no other kind, found {len(found)} and {len(others)}, {elapsed:.0f} s")
+    sys.exit(1)
+
+
 def run_simulator(command, work, log_path):
     started = time.monotonic()
     with open(log_path, "w") as log:
@@ -546,6 +624,8 @@ def main():
     parser.add_argument("--cut-chain", type=int, help="self-test: tie one SI pin of this chain low in a copy and expect a failure")
     parser.add_argument("--cut-position", type=int, help="position of the cut (default: middle of the chain)")
     parser.add_argument("--cut-kind", choices=["tie", "bypass"], default="tie", help="tie the SI pin low or bypass the flop before it")
+    parser.add_argument("--spare-case", choices=["chain", "clock"],
+                        help="self-test: add a spare flop to a chain or a clock net in a copy and expect the structural check to fail")
     arguments = parser.parse_args()
 
     started = time.monotonic()
@@ -570,6 +650,12 @@ def main():
         netlist = Netlist(netlist_path)
         flops = sum(len(order) for order in chains.values())
         say(f"{len(netlist.instances)} instances, {len(chains)} chains from {chains_path}")
+
+        # Add a spare in a copy and expect the structural check alone to fail
+        # The simulation is not run, because a spare stitched into a chain shifts like any other flop.
+        if arguments.spare_case is not None:
+            spare_selftest(arguments, netlist, chains, models, work, started)
+            return
 
         # Check the real netlist
         if arguments.cut_chain is None:

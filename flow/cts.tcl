@@ -254,7 +254,7 @@ for {set step 0} {$step < 8} {incr step} {
   set location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
   set master [[$inst getMaster] getName]
   if {[string match ICG* $master]} {
-    set master [[[[$worst getNet] getFirstOutput] getInst] getMaster] getName]
+    set master [[[[[$worst getNet] getFirstOutput] getInst] getMaster] getName]
   }
   insert_buffer -buffer_cell $master -load_pins [get_pins [$worst getName]] \
     -location $location -buffer_name clock_balance -net_name clock_balance_net
@@ -262,6 +262,182 @@ for {set step 0} {$step < 8} {incr step} {
   puts [format "cts: %s was %.1f ps early, now registers %.1f ps apart" [$inst getName] $worst_gap \
     [register_skew $clock_root]]
 }
+
+# Keep strong clock cells apart on their rails
+# A rail meets its net's M5 straps only every 5.4 um, and abutting rows share the rail between
+# them. Strong clock buffers closer than that on one rail load the same segment together. In an
+# earlier layout two memory feed buffers stood beside the leaf buffer that they tapped and another
+# branch buffer, and the four drew 0.18 mA from one VSS segment, which set the block's worst static
+# drop. The tree's cells are spread once it is legal, and each feed buffer goes to the nearest
+# free site clear of them while its tap is searched, so that the search prices the final place.
+
+proc strong_clock_cell {inst} {
+  if {![regexp {^BUFx(1[0-9]|2[0-9])} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm Y] getNet]
+  return [expr {$net ne "NULL" && [$net getSigType] eq "CLOCK"}]
+}
+
+# Record rows, occupied spans and strong clock cells
+proc map_rails {} {
+  set block [ord::get_db_block]
+  set ::rail_rows {}
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] x y
+    set site [[$row getSite] getWidth]
+    set ::rail_height [[$row getSite] getHeight]
+    dict lappend ::rail_rows $y [list $x [expr {$x + $site * [$row getSiteCount]}] $site [$row getOrient]]
+  }
+  set ::rail_spans {}
+  set ::rail_strong {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $::rail_height} {
+      dict lappend ::rail_spans $y [list [$box xMin] [$box xMax] $inst]
+    }
+    if {[strong_clock_cell $inst]} {
+      dict set ::rail_strong $inst [list [$box xMin] [$box xMax] [$box yMin]]
+    }
+  }
+}
+
+# Test a place against every strong clock cell but one
+proc rail_clear {inst x0 x1 y gap} {
+  dict for {other place} $::rail_strong {
+    lassign $place other_x0 other_x1 other_y
+    if {$other ne $inst && abs($other_y - $y) <= $::rail_height && $x1 + $gap > $other_x0
+        && $other_x1 + $gap > $x0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Find the nearest free site to a point that keeps a cell clear of the strong clock cells
+proc rail_site {inst x0 y0 gap} {
+  set block [ord::get_db_block]
+  set gap [expr {round($gap * [$block getDbUnitsPerMicron])}]
+  set box [$inst getBBox]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set y0 [expr {$y0 - $y0 % $::rail_height}]
+  set candidates {}
+  for {set step -10} {$step <= 10} {incr step} {
+    set y [expr {$y0 + $step * $::rail_height}]
+    if {![dict exists $::rail_rows $y]} {
+      continue
+    }
+    set taken {}
+    if {[dict exists $::rail_spans $y]} {
+      set taken [lsort -integer -index 0 [lmap span [dict get $::rail_spans $y] \
+        {expr {[lindex $span 2] eq $inst ? [continue] : $span}}]]
+    }
+    foreach row [dict get $::rail_rows $y] {
+      lassign $row row_x0 row_x1 site orient
+      set low [expr {max($row_x0, $x0 - 2 * $gap)}]
+      set low [expr {$row_x0 + (($low - $row_x0 + $site - 1) / $site) * $site}]
+      set high [expr {min($row_x1 - $width, $x0 + 2 * $gap)}]
+      for {set x $low} {$x <= $high} {incr x $site} {
+        set free 1
+        foreach span $taken {
+          lassign $span span_x0 span_x1
+          if {$span_x0 >= $x + $width} {
+            break
+          }
+          if {$span_x1 > $x} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          lappend candidates [list [expr {abs($x - $x0) + abs($y - $y0)}] $x $y $orient]
+        }
+      }
+    }
+  }
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate cost x y orient
+    if {[rail_clear $inst $x [expr {$x + $width}] $y $gap]} {
+      return [list $x $y $orient]
+    }
+  }
+  return {}
+}
+
+# Move a cell and keep the record
+proc rail_move {inst x y orient} {
+  set old_y [[$inst getBBox] yMin]
+  if {[dict exists $::rail_spans $old_y]} {
+    dict set ::rail_spans $old_y [lmap span [dict get $::rail_spans $old_y] \
+      {expr {[lindex $span 2] eq $inst ? [continue] : $span}}]
+  }
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  set box [$inst getBBox]
+  dict lappend ::rail_spans $y [list [$box xMin] [$box xMax] $inst]
+  if {[strong_clock_cell $inst]} {
+    dict set ::rail_strong $inst [list [$box xMin] [$box xMax] [$box yMin]]
+  }
+}
+
+# Put a feed buffer at the free site nearest its tap that keeps its rails clear
+proc place_feed {feeder x y gap} {
+  set site [rail_site $feeder $x $y $gap]
+  if {$site eq {}} {
+    puts "cts: no free site clear of the other strong clock cells for [$feeder getName]"
+    set site [list $x $y [$feeder getOrient]]
+  }
+  rail_move $feeder {*}$site
+}
+
+# Spread the strong clock cells, keeping the first of each crowded group in place
+proc spread_clock_cells {gap} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set kept {}
+  set moved 0
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+                  [dict keys $::rail_strong]] {
+    lassign [dict get $::rail_strong $inst] x0 x1 y0
+    set crowded 0
+    foreach other $kept {
+      lassign [dict get $::rail_strong $other] other_x0 other_x1 other_y
+      if {abs($other_y - $y0) <= $::rail_height && $x1 + $gap * $units > $other_x0
+          && $other_x1 + $gap * $units > $x0} {
+        set crowded 1
+      }
+    }
+    if {$crowded} {
+      set site [rail_site $inst $x0 $y0 $gap]
+      if {$site eq {}} {
+        puts "cts: no free site clear of the other strong clock cells for [$inst getName]"
+      } else {
+        rail_move $inst {*}$site
+        incr moved
+      }
+    }
+    lappend kept $inst
+  }
+  return $moved
+}
+
+# Count strong clock cells that share a rail segment
+proc crowded_clock_cells {gap} {
+  map_rails
+  set crowded 0
+  dict for {inst place} $::rail_strong {
+    if {![rail_clear $inst {*}$place [expr {round($gap * [[ord::get_db_block] getDbUnitsPerMicron])}]]} {
+      incr crowded
+    }
+  }
+  return $crowded
+}
+
+# Spread the tree's strong cells once they are legal
+# The gap is the M5 strap pitch of pdn.tcl, so a strap crossing always lies between two such cells.
+set rail_gap 5.4
+detailed_placement
+map_rails
+puts "cts: [spread_clock_cells $rail_gap] strong clock cells of the tree moved apart on their rails"
 
 # Find the leaf nets of each ungated register tree
 # A leaf counts when it drives a flip-flop's clock pin directly, so it has the clock's own
@@ -325,6 +501,20 @@ set memory_lead 30.0
 # buffered one of 220 um, which made that memory 60 ps later than the search had estimated.
 set feed_slew 100.0
 
+# Take the register tree's own spacing rule for the memory wires
+set rules {}
+dict for {child parent} $parents {
+  set rule [[$block findNet $child] getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    dict incr rules $rule
+  }
+}
+if {![dict size $rules]} {
+  error "cts: the register tree's nets carry no non-default rule for the memory wires"
+}
+set tree_rule [lindex [lsort -stride 2 -index 1 -integer -decreasing $rules] 0]
+puts "cts: memory wires take the rule [$tree_rule getName] of [dict get $rules $tree_rule] tree nets"
+
 # Make a feed buffer and net for each memory
 # The feed net is a clock net, so that estimates price it, the router takes it and repair leaves it
 # like the tree's own nets. As a signal net it was estimated on the kit's signal figure.
@@ -337,14 +527,26 @@ foreach memory $memories {
   $feed setSigType CLOCK
   [$feeder findITerm Y] connect $feed
   $gate_pin connect $feed
+
+  # Route the feed and gate wires with the tree's own spacing rule
+  # At the kit's spacing the router ran them beside signal wires, and sign-off's extraction then
+  # read up to 50% more capacitance on them than the estimate (up to 17 ps later on route-8).
+  [$pin getNet] setSigType CLOCK
+  foreach net [list $feed [$pin getNet]] {
+    $net setNonDefaultRule $tree_rule
+  }
 }
 global_connect
 
 # Search twice, the second time with every other memory hung
 # Each feed buffer loads the branch it taps, which made the memories searched first up to 28 ps
-# later than their search had estimated. The second pass records what it estimated.
+# later than their search had estimated. A third pass after repair records what it estimated.
 set tap_rows {}
-foreach pass {1 2} {
+set correction {}
+set below_feed {}
+set tap_corrections {}
+proc search_taps {pass} {
+  global block memories leaves parents memory_lead feed_slew rail_gap tap_rows correction below_feed tap_corrections
   # Route globally before the second pass
   # The placement estimate prices each gate's wire to its macro pin at M4's resistance, while the
   # router lays the north row's 86 to 92 um channel wires on M7, so those pins came out 10 to 15 ps
@@ -388,6 +590,9 @@ foreach pass {1 2} {
     lassign $best leaf_net leaf_x leaf_y register
     estimate_parasitics -placement
     set target [expr {[get_property [get_pins [$register getName]] arrival_max_rise] - $memory_lead}]
+    if {$pass == 3} {
+      set target [expr {$target + [dict get $correction [$register getName]]}]
+    }
 
     # Try every branch from the leaf up to the root, never the port's own net
     set tap [dict get $parents [$leaf_net getName]]
@@ -401,12 +606,18 @@ foreach pass {1 2} {
           set nearest $distance
           set tap_x $pin_x
           set tap_y $pin_y
+          set tap_pin [$iterm getName]
         }
       }
-      $feeder setLocation $tap_x $tap_y
+      place_feed $feeder $tap_x $tap_y $rail_gap
       [$feeder findITerm A] connect $tap
       estimate_parasitics -placement
       set arrival [get_property [get_pins [$pin getName]] arrival_max_rise]
+      if {$pass == 3} {
+        set arrival [expr {$arrival + [dict get $correction $tap_pin] + [dict get $below_feed [$pin getName]]}]
+        dict set tap_corrections [$pin getName] [$tap getName] \
+          [expr {$arrival - [get_property [get_pins [$pin getName]] arrival_max_rise]}]
+      }
       set slew [get_property [get_pins [$gate_pin getName]] slew_max_rise]
       lappend candidates [list $tap $arrival $tap_x $tap_y $slew]
       [$feeder findITerm A] disconnect
@@ -431,15 +642,24 @@ foreach pass {1 2} {
       }
     }
     lassign $choice tap arrival tap_x tap_y slew
-    $feeder setLocation $tap_x $tap_y
+    place_feed $feeder $tap_x $tap_y $rail_gap
     [$feeder findITerm A] connect $tap
     puts [format "cts: pass %d, %s clocked from %s at %.1f ps, its leaf registers at %.1f ps" \
       $pass [$inst getName] [$tap getName] $arrival [expr {$target + $memory_lead}]]
-    if {$pass == 2} {
-      lappend tap_rows [list macro [$pin getName] [$tap getName] $arrival]
-      lappend tap_rows [list leaf [$register getName] [$leaf_net getName] [expr {$target + $memory_lead}]]
+    if {$pass == 3} {
+      lappend tap_rows [list macro [$pin getName] [$tap getName]]
+      lappend tap_rows [list leaf [$register getName] [$leaf_net getName]]
     }
   }
+}
+search_taps 1
+search_taps 2
+
+# Keep repair off each memory's feed buffer and gate
+foreach memory $memories {
+  lassign $memory pin gate_pin
+  [$gate_pin getInst] setDoNotTouch 1
+  [$block findInst "[[$pin getInst] getName]_clock_feed"] setDoNotTouch 1
 }
 
 # Sample the leaf registers nearest the middles of 5 by 4 fields of the core
@@ -473,14 +693,14 @@ dict for {root found} $leaves {
   }
 }
 set sampled {}
+set sampled_rows {}
 dict for {field entry} $fields {
   set clock_pin [lindex $entry 0]
   if {[dict exists $sampled [$clock_pin getName]]} {
     continue
   }
   dict set sampled [$clock_pin getName] 1
-  lappend tap_rows [list register [$clock_pin getName] [[$clock_pin getNet] getName] \
-    [get_property [get_pins [$clock_pin getName]] arrival_max_rise]]
+  lappend sampled_rows [list register [$clock_pin getName] [[$clock_pin getNet] getName]]
 }
 detailed_placement
 
@@ -509,9 +729,111 @@ repair_timing -hold -hold_margin 10
 set_dont_use {HB*xp67_ASAP7*}
 detailed_placement
 check_placement -verbose
+puts "cts: [crowded_clock_cells $rail_gap] strong clock cells share a rail segment after repair"
+
+# Calibrate the estimate on a trial route of the repaired design, extracted as sign-off extracts
+# Sign-off's extractor lumps each straight segment's coupling at one end, and the estimate does not
+# see the signal wires beside a clock wire, so route-8's memories came out up to 32 ps later than
+# estimated. A trial before repair read less coupling than the final routes, because repair adds
+# cells and wires. The repaired design is therefore routed in detail once and extracted as in the
+# ECO stage, and each clock pin keeps its extracted arrival less its estimate as a correction. The
+# trial's wires are dropped before the last pass.
+set clock_nets {}
+dict for {child parent} $parents {
+  dict set clock_nets $child 1
+  dict set clock_nets [$parent getName] 1
+}
+foreach memory $memories {
+  lassign $memory pin gate_pin
+  dict set clock_nets [[$pin getNet] getName] 1
+  dict set clock_nets [[$gate_pin getNet] getName] 1
+}
+set clock_pins {}
+foreach name [dict keys $clock_nets] {
+  foreach iterm [[$block findNet $name] getITerms] {
+    lappend clock_pins [$iterm getName]
+  }
+}
+global_route -allow_congestion
+estimate_parasitics -placement
+set estimated {}
+foreach name $clock_pins {
+  dict set estimated $name [get_property [get_pins $name] arrival_max_rise]
+}
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+  -output_drc [file join $results cts_trial_drc.rpt] -verbose 0
+set def [file join $results cts_trial.def]
+write_def $def
+set ::env(EXTRACT_DEF) $def
+set ::env(EXTRACT_SPEF) [file join $results cts_trial.spef]
+if {[catch {exec {*}$::env(EXTRACT) [file join [file dirname [info script]] extract.tcl] \
+      > [file join $results cts_trial.extract.log] 2>@1} message]} {
+  error "cts: extraction of the trial route failed ($message)"
+}
+file delete $def
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(EXTRACT_SPEF)
+}
+foreach name $clock_pins {
+  dict set correction $name [expr {[get_property [get_pins $name] arrival_max_rise] - [dict get $estimated $name]}]
+}
+file delete $::env(EXTRACT_SPEF)
+
+# Keep each memory's correction below its feed buffer apart
+# A new tap changes the correction above the feed, which is taken at the tapped cell.
+foreach memory $memories {
+  lassign $memory pin gate_pin
+  set feed_input [[[$block findInst "[[$pin getInst] getName]_clock_feed"] findITerm A] getName]
+  dict set below_feed [$pin getName] [expr {[dict get $correction [$pin getName]] - [dict get $correction $feed_input]}]
+  puts [format "cts: %s reads %+.1f ps on the trial route, %+.1f ps of it below its feed" [$pin getName] \
+    [dict get $correction [$pin getName]] [dict get $below_feed [$pin getName]]]
+}
+
+# Drop the trial's wires
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# Search the last pass on the corrected estimates
+# The feed buffers and gates are released for the pass, because a protected cell cannot be rewired.
+foreach memory $memories {
+  lassign $memory pin gate_pin
+  [$gate_pin getInst] setDoNotTouch 0
+  [$block findInst "[[$pin getInst] getName]_clock_feed"] setDoNotTouch 0
+}
+search_taps 3
+foreach memory $memories {
+  lassign $memory pin gate_pin
+  [$gate_pin getInst] setDoNotTouch 1
+  [$block findInst "[[$pin getInst] getName]_clock_feed"] setDoNotTouch 1
+}
+detailed_placement
+check_placement -verbose
+
+# Estimate every memory and register with all memories hung, corrected as the trial read them
+# A feed hung later in the pass loads the branches of those searched before it, which put the
+# leaf registers of route-8 up to 8 ps later than their estimate in the pass.
+estimate_parasitics -placement
+set tap_rows [lmap tap_row [concat $tap_rows $sampled_rows] {
+  lassign $tap_row kind pin net
+  set arrival [get_property [get_pins $pin] arrival_max_rise]
+  if {$kind eq "macro"} {
+    set arrival [expr {$arrival + [dict get $tap_corrections $pin $net]}]
+  } else {
+    set arrival [expr {$arrival + [dict get $correction $pin]}]
+  }
+  list $kind $pin $net $arrival
+}]
+foreach {memory_row leaf_row} [lrange $tap_rows 0 [expr {2 * [llength $memories] - 1}]] {
+  puts [format "cts: %s at %.1f ps with every memory hung, its leaf registers at %.1f ps" [lindex $memory_row 1] \
+    [lindex $memory_row 3] [lindex $leaf_row 3]]
+}
 
 # Save the design with its tree
 write_db [file join $results cts.odb]
+write_def [file join $results cts.def]
 
 # Report timing at both corners
 estimate_parasitics -placement

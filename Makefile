@@ -23,6 +23,7 @@ include tests/sim/macro_clock_tb.mk
 include tests/rtl/output_depth.mk
 include tests/spares/spares.mk
 include flow/tree_stages.mk
+include flow/metal_eco.mk
 
 .PHONY: all ci model lint bench lock synth early-synth early signoff check_power_sources routed_signoff
 

@@ -5,7 +5,7 @@ source [file join $flow_dir setup.tcl]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 set block [ord::get_db_block]
 set report [file join $results eco_timing.rpt]
-set rounds 4
+set rounds 6
 
 # Setup margin of the repair rounds
 # The margin is the 3 ps kept in hand plus 2 ps, because the router's timer and sign-off's agree
@@ -87,6 +87,20 @@ proc eco_mend_memory_reads {setup_margin} {
     }
     dict set done [get_full_name $net] 1
     set loads [get_pins -of_objects $net -filter "direction == input"]
+
+    # Leave the wires that a mouth buffer of placement splits
+    # Such a wire ends a few um beyond the channel, and a protected buffer takes no repeater in front.
+    set kept 0
+    foreach load $loads {
+      if {[[[ord::get_db_block] findInst [get_full_name [$load instance]]] isDoNotTouch]} {
+        set kept 1
+      }
+    }
+    if {$kept} {
+      puts [format "eco: %s ends on a protected buffer and takes no repeater, path slack %.1f ps" \
+        [get_full_name $output] [get_property $path slack]]
+      continue
+    }
     set db_net [$block findNet [get_full_name $net]]
     set pin_box [[[$block findInst [get_full_name [$output instance]]] findITerm [get_name $output]] getBBox]
     set from_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -127,30 +141,121 @@ proc eco_mend_memory_reads {setup_margin} {
   }
 }
 
-proc eco_mend_hold {setup_margin} {
-  set paths [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 50 -endpoint_path_count 1]
+proc eco_mend_hold {setup_margin hold_margin} {
+  set block [ord::get_db_block]
+  set paths [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin -group_path_count 50 \
+    -endpoint_path_count 1]
   foreach path $paths {
     set pin [get_property $path endpoint]
     if {[get_property $pin is_port]} {
       continue
     }
-    set hold [expr {[get_property $path slack] * 1e12}]
-    set setup [expr {[get_property $pin slack_max] * 1e12}]
-    set cell HB1xp67_ASAP7_75t_R
-    if {-$hold > 12.0} {
-      set cell HB2xp67_ASAP7_75t_R
-    }
-    if {$setup < $setup_margin - 2.5 * $hold + 10.0} {
-      puts [format "eco: %s keeps hold %.1f ps, its setup slack %.1f ps takes no delay cell" [get_full_name $pin] $hold $setup]
+    set hold [get_property $path slack]
+    set setup [get_property $pin slack_max]
+
+    # Leave a pin that meets hold where the smallest cell would take its setup margin
+    # The smallest buffer adds about 9 ps at the fast corner and 22 ps at the slow one.
+    if {$hold >= 0.0 && $setup < $setup_margin + 25.0} {
+      eco_grow_hold $pin $setup_margin $hold_margin
       continue
     }
-    lassign [[[ord::get_db_block] findInst [get_full_name [$pin instance]]] getLocation] x y
-    unset_dont_use $cell
-    insert_buffer -buffer_cell $cell -load_pins [list $pin] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-      -buffer_name eco_hold -net_name eco_hold_net
-    set_dont_use $cell
-    puts [format "eco: %s had hold %.1f ps and setup %.1f ps, now behind a %s" [get_full_name $pin] $hold $setup $cell]
+    lassign [[$block findInst [get_full_name [$pin instance]]] getLocation] x y
+
+    # Grow the cell until hold is met
+    # The buffers and delay cells go from about 6 to 25 ps at the fast corner, so the path keeps
+    # the least delay that mends it, and with it the most setup slack.
+    set cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
+               HB3xp67_ASAP7_75t_R}
+    unset_dont_use {HB*xp67_ASAP7*}
+    set buffer [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [list $pin] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name eco_hold -net_name eco_hold_net]
+    foreach cell $cells {
+      replace_cell $buffer $cell
+      if {[get_property $pin slack_min] >= $hold_margin} {
+        break
+      }
+    }
+    set_dont_use {HB*xp67_ASAP7*}
+    puts [format "eco: %s had hold %.1f ps and setup %.1f ps, now behind a %s: hold %.1f ps, setup %.1f ps" \
+      [get_full_name $pin] $hold $setup $cell [get_property $pin slack_min] [get_property $pin slack_max]]
   }
+}
+
+# Give a pin that meets hold below its margin a slower cell on its path
+# Each step of the ladder, through the sizes and threshold voltages of the delay cells, adds 2 to
+# 5 ps at the fast corner, which is finer than a new buffer.
+proc eco_grow_hold {pin setup_margin hold_margin} {
+  set ladder {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+  foreach size {1 2 3 4} {
+    foreach flavour {SL L R} {
+      lappend ladder HB${size}xp67_ASAP7_75t_$flavour
+    }
+  }
+  set path [find_timing_paths -path_delay min -corner fast -to $pin]
+  foreach point [get_property $path points] {
+    set output [get_property $point pin]
+    if {[get_property $output is_port] || [get_property $output direction] ne "output"} {
+      continue
+    }
+    set inst [$output instance]
+    set master [get_property [get_property $inst cell] name]
+    set step [lsearch -exact $ladder $master]
+    if {$step < 0 || ![regexp {^(eco_)?hold|^input} [get_full_name $inst]]} {
+      continue
+    }
+    unset_dont_use {HB*xp67_ASAP7*}
+    foreach larger [lrange $ladder [expr {$step + 1}] end] {
+      replace_cell $inst $larger
+      if {[get_property $pin slack_min] >= $hold_margin && [get_property $pin slack_max] >= $setup_margin} {
+        set_dont_use {HB*xp67_ASAP7*}
+        puts [format "eco: %s takes a %s for %s: hold %.1f ps, setup %.1f ps" [get_full_name $pin] $larger \
+          [get_full_name $inst] [get_property $pin slack_min] [get_property $pin slack_max]]
+        return
+      }
+    }
+    replace_cell $inst $master
+    set_dont_use {HB*xp67_ASAP7*}
+  }
+}
+
+# Trade the hold slack of paths that miss the setup margin
+# Hold repair pads in whole buffers of 11 to 13 ps at the fast corner, so a decision input path
+# kept 6.6 ps of hold while it missed setup by 4 ps. A buffer or delay cell that hold repair put
+# on such a path takes a lower threshold voltage where its endpoint keeps the hold margin. The
+# flavours of one cell share their layout, so no wire moves.
+proc eco_trim_hold {setup_margin hold_margin} {
+  set paths [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin -group_path_count 400 \
+    -endpoint_path_count 1]
+  set swaps 0
+  foreach path $paths {
+    set endpoint [get_property $path endpoint]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [$pin instance]
+      if {![regexp {^(eco_)?hold} [get_full_name $inst]]} {
+        continue
+      }
+      set master [get_property [get_property $inst cell] name]
+      foreach {from to} {_R _L _L _SL} {
+        if {![string match *$from $master]} {
+          continue
+        }
+        set faster [string range $master 0 end-[string length $from]]$to
+        set setup [get_property $endpoint slack_max]
+        replace_cell $inst $faster
+        if {[get_property $endpoint slack_min] >= $hold_margin && [get_property $endpoint slack_max] > $setup} {
+          set master $faster
+          incr swaps
+        } else {
+          replace_cell $inst $master
+        }
+      }
+    }
+  }
+  puts "eco: $swaps hold cells on late paths took a lower threshold voltage"
 }
 
 # Record each instance's master and place
@@ -220,11 +325,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
   repair_timing -hold -hold_margin 3
   set_dont_use {HB*xp67_ASAP7*}
 
-  # Put a delay cell in front of each pin that hold repair left
+  # Put a buffer or delay cell in front of each pin that hold repair left below its margin
   # Repair gives up on some endpoints (RSZ-0064), such as a lane path through full adders whose
-  # arcs have negative delays at the fast corner, which kept -9 ps at 666 ps. A delay cell costs
-  # about 2.5 times its fast delay at the slow corner, so a pin takes one only where setup allows.
-  eco_mend_hold $setup_margin
+  # arcs have negative delays at the fast corner, which kept -9 ps at 666 ps, and left a decision
+  # input at +0.4 ps. A delay cell costs about 2.5 times its fast delay at the slow corner, so
+  # each pin takes the least that mends it.
+  eco_mend_hold $setup_margin 3.0
+  eco_trim_hold $setup_margin 3.0
 
   # Legalise the changed cells only
   set changed {}

@@ -182,6 +182,18 @@ Open points
   must on any layout that uses spares. It finds 16 spare pins off their tie
   net, 11 spare outputs connected and the copy's clock pin on a clock net. A
   released change needs that check to set aside the spares it names.
-* The trial ran on the first layout with spares. The patch names nets and
-  spares of that layout, so a later base needs its own patch and expected
-  list.
+* The patch names nets and spares of one layout. It applied unchanged to
+  route-9 (below), whose nets and module 053 carry the same names, but a
+  later base may need its own patch and expected list.
+
+Repeated on route-9
+-------------------
+
+The same patch was run once more with ``make metal-eco-trial`` on a copy of
+the released route-9 layout (base DEF ``b80bac3fa438``, GDS
+``4c5489ceb3f3``). All eleven spares routed, the 21 nets of the patch were
+the only ones whose wiring differs, 880,739 components and both supply nets
+stayed identical, routing took 23.3 s with 0 violations, and the base layer
+comparison passed with 0 differences on 18 layers. The trial's DEF is
+``c7f633b32199`` and its GDS ``db1d167ed9c2``. It is not released, and the
+register copy's equivalence was not run again.

@@ -10,7 +10,9 @@ released design (P1 to P4), and the review of release 1.0 gave the findings
 V1 to V5. The review of release 1.1 gave W1 to W4, which release 1.2 fixes.
 The review of release 1.2 for the 1.50 GHz grade gave G1 to G6, and O1 to O4
 are the points that the records of release 1.2 left open; release 1.3 covers
-them.
+them. The review of release 1.3 for the spare cells gave its own cases S1 to
+S5 (not those of the first review), and T1 to T4 are the open points of
+release 1.3 that release 1.4 takes up.
 
 The last column names the test or run that covers each case. Bench runs are
 named by their plusargs (``test=workload``), and the reset bench by its top
@@ -230,4 +232,53 @@ O4    The decision inputs carried an HB4xp67 hold  minor    See G1. The insertio
       buffer that set the block's worst setup               registers' clock were not changed, so
       path                                                  21.1 ps of the 35.2 ps need remain
                                                             clock
+===== ============================================ ======== ======================================== =====================================
+
+Review of release 1.3 (spare cells and the rebuilt base)
+--------------------------------------------------------
+
+===== ============================================ ======== ======================================== =====================================
+Case  Failing case                                 Severity Fix                                      Covered by
+===== ============================================ ======== ======================================== =====================================
+S1    About 200 spare scan flip-flops on no chain  serious  The scan shift check, the floorplan and  ``make scan-shift``,
+      and with a tied clock would fail the                  scan check and the clock measurements    ``check_floorplan`` and
+      project's scan and clock checks                       set ``spare_*`` aside by name, count     ``make own-checks`` on ``route-9``
+                                                            them, and fail on a spare on a chain or  with their self-tests
+                                                            a clock net                              (``scan-shift-selftest``,
+                                                                                                     ``floorplan-check-selftest``,
+                                                                                                     ``own-checks-selftest``)
+S2    A protected spare flip-flop stops the clock  serious  Only the spare gates, ties and tie nets  the spare check after placement,
+      tree builder                                          are protected; the spare flip-flops are  tree, routing and ECO of ``route-9``
+                                                            left free and counted after every stage  (``make spare-check`` and its
+                                                                                                     self-test, which fails with one
+                                                                                                     module removed)
+S3    Chain 1's read pins faced the die edge, so   serious  The south row is mirrored (R180 and MX); ``make read-paths`` on route-8 and
+      its read wires ran up to 205 um, 78 to 84 um          each gather is held under its row's      ``route-9`` at both grades; the ECO
+      of it where no repeater can stand                     middle in placement; read wires of 90 um log of ``route-9`` (no repeater on a
+                                                            or more are buffered at the channel      memory output wire)
+                                                            mouth in placement
+S4    A better wire model alone would not make     serious  Each stage's error was split out: the    ``make tap-compare`` on ``route-9``
+      ``make tap-compare`` pass                             feed wire's coupling at minimum spacing  (worst 5.3 ps), and the three
+                                                            and the lumped extractor, not repair.    attempts in ``route-9``
+                                                            The feed and gate wires take the tree's
+                                                            spacing rule, and the search's last pass
+                                                            is corrected by a trial route extracted
+                                                            as sign-off extracts
+S5    The clock pin is frozen 282 um from the      minor    Insertion is cut in the trunk, branches, ``make tree-stages`` on route-8 and
+      band's centre, so a root nearer the centre            gates and leaves, not at the root        ``route-9``; the attempts in
+      is no lever                                                                                    ``route-9``
+T1    ``make tap-compare`` failed on route-8       minor    See S4                                   ``make tap-compare`` on ``route-9``
+      (31.8 ps)
+T2    The VSS drop rose from 0.62% to 1.03% at     minor    Four BUFx12f cells loaded one 5.4 um     sign-off's ir check at both grades
+      1.40 GHz, worst at a memory feed buffer               rail segment with 175 uA. The tree's     (``signoff-11``, ``signoff-12``)
+                                                            strong cells are spread so that none
+                                                            shares a segment between strap crossings
+                                                            with another
+T3    The ECO's repeaters on memory read wires     minor    See S3. A read wire that ends on a mouth the ECO log of ``route-9``
+      were placed on an assumed L route                     buffer takes none
+T4    The insertion delay (301.5 ps at SS) was     minor    Counted level by level; three attempts   ``make tree-stages`` and the attempts
+      not shortened                                         at the tree stage did not shorten it     in ``route-9``; listed open
+                                                            without failing the skew, the lead or
+                                                            the decision inputs, so the tree is
+                                                            unchanged
 ===== ============================================ ======== ======================================== =====================================

@@ -11,12 +11,12 @@ the top. The ports and registers themselves are specified in the Interface
 specification.
 
 Each figure names the run that measured it, with the run names of the Runs
-document. The delivered layout is ``route-8``, which was closed at 666 ps. Its
+document. The delivered layout is ``route-9``, which was closed at 666 ps. Its
 one netlist and one GDS are signed off at both grades, as speed bins of one
 part. The 1.40 GHz grade (``core_clk`` period 714 ps) was signed off in
-``signoff-9`` and the 1.50 GHz grade (666 ps) in ``signoff-10``. Both are
-whole sign-off runs on ``route-8`` and both ended in SIGNOFF PASS. The other
-figures come from the flow's own measurements of ``route-8``. Where a figure
+``signoff-11`` and the 1.50 GHz grade (666 ps) in ``signoff-12``. Both are
+whole sign-off runs on ``route-9`` and both ended in SIGNOFF PASS. The other
+figures come from the flow's own measurements of ``route-9``. Where a figure
 depends on the grade, both values are given. The hand-off views serve both
 grades, except the function-mode constraints and the arcs tables, which exist
 once per grade.
@@ -46,7 +46,7 @@ register port, which is why the north and south pins all stand east of x =
                      south, M5: clocks, resets, scan, cfg_*  (x 313.64 to 372.25)
 
 Every signal pin is a 0.024 x 0.24 um shape at the die edge, on the layer's
-48 nm track grid. Positions are from the final DEF of ``route-8`` (unchanged
+48 nm track grid. Positions are from the final DEF of ``route-9`` (unchanged
 since ``route-4``), in um from the south-west corner.
 
 ====== ===== ============================================ ================= =======
@@ -101,34 +101,35 @@ sparser grid feeds fewer points and the block's drop rises.
 
 The requirements allow a static drop of 2% of the supply per rail, divided
 between the levels because their drops add. Power and drop were analysed on
-``route-8`` at each grade, with every feed point at an ideal supply and the
+``route-9`` at each grade, with every feed point at an ideal supply and the
 power of the workload run at the typical corner (0.70 V).
 
 ============================ ===================== =====================
 Figure                       1.40 GHz              1.50 GHz
-                             (``signoff-9``)       (``signoff-10``)
+                             (``signoff-11``)      (``signoff-12``)
 ============================ ===================== =====================
-Block power, workload run    72.5 mW               74.7 mW
-Power of the macros          43.3 mW               43.4 mW
-Static drop on VDD           4.95 mV, 0.71%        5.31 mV, 0.76%
-Static drop on VSS           7.20 mV, 1.03%        7.72 mV, 1.10%
-Left to the top's grid, VDD  1.29%, 9.0 mV         1.24%, 8.7 mV
-Left to the top's grid, VSS  0.97%, 6.8 mV         0.90%, 6.3 mV
+Block power, workload run    73.1 mW               75.3 mW
+Power of the macros          43.2 mW               43.3 mW
+Static drop on VDD           3.57 mV, 0.51%        3.83 mV, 0.55%
+Static drop on VSS           4.30 mV, 0.62%        4.61 mV, 0.66%
+Left to the top's grid, VDD  1.49%, 10.4 mV        1.45%, 10.2 mV
+Left to the top's grid, VSS  1.38%, 9.7 mV         1.34%, 9.4 mV
 ============================ ===================== =====================
 
 Your grid, package and supply must therefore stay within these shares from
 the source to the feed points, at the block's current at the grade that you
-ship. VSS sets the tighter bound: 0.97% at 1.40 GHz and 0.90% at 1.50 GHz. A
+ship. VSS sets the tighter bound: 1.38% at 1.40 GHz and 1.34% at 1.50 GHz. A
 part that is binned at 1.50 GHz needs the 1.50 GHz shares.
 
-The macros' 43.3 mW (43.4 mW at 1.50 GHz) holds the allowance of 2.5 mW per
+The macros' 43.2 mW (43.3 mW at 1.50 GHz) holds the allowance of 2.5 mW per
 macro that the IR analysis takes for each of them (40.0 mW). The rest is their
 leakage, their gated clock edges and their pins' switching. Release 1.0, with
 the macro clocks ungated, drew 132.3 mW, 102.8 mW of it in the macros. The
-largest drops sit side by side at about (92.4, 125.3) um. On VSS it is the
-clock feed buffer of chain 1's macro 0, and on VDD the leaf buffer
-``clkbuf_leaf_1_core_clk``. The drop on VSS is higher than in release 1.2
-(0.62% at 1.40 GHz), and its cause was not analysed.
+largest drops sit at single strong clock buffers: on VSS at the trunk buffer
+``clkbuf_2_0__f_core_clk`` (244.4, 120.4) um and on VDD at a leaf buffer at
+(84.0, 133.7) um. In release 1.3 four such buffers shared one 5.4 um rail
+segment and set 1.03% on VSS. The tree stage now keeps strong clock cells
+apart on their rails (``route-9``).
 
 The workload run is that of the locked testbench at each grade's clock. It
 feeds the ADC 32 samples in 70 cycles, which is 640 Msps at 714 ps but
@@ -142,7 +143,7 @@ Clocks
 
 Both clock pins are on the south edge, and each tree starts right there. The
 late arrival of the rising edge at the block's sinks, counted from the clock
-pin, was measured on the final layout of ``route-8`` by ``flow/measure.tcl``
+pin, was measured on the final layout of ``route-9`` by ``flow/measure.tcl``
 (in ps). The arrivals do not depend on the period, so they hold at both
 grades. The same trees serve shift mode.
 
@@ -150,15 +151,15 @@ grades. The same trees serve shift mode.
 Clock      Corner Earliest sink Earliest   Mean of all   Latest
                                 register   sinks         register
 ========== ====== ============= ========== ============= ==========
-core_clk   SS     250.5 (macro) 277.6      287.4         301.5
-core_clk   FF     166.4 (macro) 183.1      194.0         211.3
-cfg_clk    SS     62.5          62.5       63.1          63.8
-cfg_clk    FF     37.4          37.4       38.1          38.7
+core_clk   SS     225.0 (macro) 259.0      277.3         299.3
+core_clk   FF     152.6 (macro) 168.5      186.0         206.2
+cfg_clk    SS     60.0          60.0       60.6          61.0
+cfg_clk    FF     35.9          35.9       36.5          36.9
 ========== ====== ============= ========== ============= ==========
 
 ``core_clk`` reaches 15,211 registers and 16 macros, ``cfg_clk`` 83 registers.
-The register skew of ``core_clk`` is 23.9 ps at SS and 28.2 ps at FF
-(``route-8``).
+The register skew of ``core_clk`` is 40.3 ps at SS and 37.7 ps at FF
+(``route-9``). The 196 spare flip-flops are not clocked.
 
 Each macro is clocked through a clock gate of its own (ICGx8DC) at the mouth
 of its pin channel, so the macro sees an edge only in a cycle in which it is
@@ -168,37 +169,38 @@ high. The figures above are taken at the macro clock pins, behind the gates.
 The port budgets count from the register nearest the mean clock arrival, which
 sign-off picks at each corner. The sign-off command takes each register's
 arrival midway between early and late, which is why its mean lies below the
-late arrivals above. Means and reference registers are those of ``signoff-9``
-and ``signoff-10``, which agree at every corner.
+late arrivals above. Means and reference registers are those of ``signoff-11``
+and ``signoff-12``, which agree at every corner.
 
 ========== ====== ============ ===========================================
 Clock      Corner Mean arrival Reference register
 ========== ====== ============ ===========================================
-core_clk   SS     270.4 ps     ``g_chain[0].g_lane[0].u_lane.g_component[1].term[3][0]``
-core_clk   TT     213.5 ps     ``g_chain[0].g_lane[0].u_lane.g_component[1].term1_delay[5][0]``
-core_clk   FF     184.5 ps     ``g_chain[0].g_lane[0].u_lane.g_component[0].term0_delay[3][21]``
-cfg_clk    SS     58.9 ps      ``u_cfg_reset.meta``
-cfg_clk    TT     43.5 ps      ``u_cfg_port.wdata_held[29]``
-cfg_clk    FF     35.8 ps      ``u_cfg_port.u_core_ready_sync.meta``
+core_clk   SS     259.9 ps     ``g_stream[1].u_decision.g_entry[3].stored[35]``
+core_clk   TT     204.2 ps     ``g_stream[1].u_decision.g_entry[1].stored[44]``
+core_clk   FF     176.0 ps     ``u_estimator.g_stream[1].tone_weight_c[13]``
+cfg_clk    SS     55.3 ps      ``u_cfg_port.cfg_rdata[25]``
+cfg_clk    TT     41.0 ps      ``u_cfg_port.u_core_ready_sync.q``
+cfg_clk    FF     33.7 ps      ``u_cfg_port.u_core_ready_sync.meta``
 ========== ====== ============ ===========================================
 
 Balance your tree so that the registers that exchange data with the block see
 the edge when the block's registers do on average. In other words, give the
-block's clock pin an insertion delay of 270 ps at SS and 185 ps at FF for
-``core_clk``, and 59 ps and 36 ps for ``cfg_clk``, at either grade. For
-``core_clk`` that is 14 ps (SS) and 13 ps (FF) more than in release 1.2, so
-rebalance a top that was built for release 1.2. An error in this balance moves
-straight into one side of every port budget. On ``route-8`` the 292 port
-registers of ``core_clk`` lie within 8.4 ps of the mean at SS and 9.5 ps at
-FF, and the 75 of ``cfg_clk`` within 0.6 ps (``signoff-9``, ``signoff-10``).
+block's clock pin an insertion delay of 260 ps at SS and 176 ps at FF for
+``core_clk``, and 55 ps and 34 ps for ``cfg_clk``, at either grade. For
+``core_clk`` that is 10.5 ps (SS) and 8.5 ps (FF) less than in release 1.3, so
+rebalance a top that was built for release 1.3. An error in this balance moves
+straight into one side of every port budget. On ``route-9`` the 292 port
+registers of ``core_clk`` lie within 23.8 ps of the mean at SS and 18.3 ps at
+FF (the ADC capture registers of chain 0 are the latest), and the 75 of
+``cfg_clk`` within 0.5 ps (``signoff-11``, ``signoff-12``).
 Sign-off allows 5% of the period, which is 35.7 ps at 1.40 GHz and 33.3 ps at
 1.50 GHz, so that spread is already inside the block's share.
 
 Do not balance against the earliest sink. The earliest ``core_clk`` sinks are
 the replay buffer macros, which the tree clocks early on purpose, because the
 macro read is the longest path into the read gather. They lead the earliest
-register by 27.1 ps at SS and 16.7 ps at FF, and the latest macro is still
-11.0 ps (SS) and 12.4 ps (FF) ahead of the latest register (``route-8``). No
+register by 33.9 ps at SS and 15.9 ps at FF, and the latest macro is still
+ahead of the latest register, by 10.7 ps at the closest (``route-9``). No
 macro pin is on a port path.
 
 Port budgets
@@ -240,18 +242,18 @@ hold at FF. Hold does not depend on the period and is the same at both grades.
 ================== === ============== ============== ==========
 Ports              Dir Setup SS (ps)  Setup SS (ps)  Hold FF
                        1.40 GHz       1.50 GHz       (ps)
-                       ``signoff-9``  ``signoff-10``
+                       ``signoff-11`` ``signoff-12``
 ================== === ============== ============== ==========
-``adcN_*``         in  +110.4         +84.0          +21.4
-``fftN_ready``     in  +64.7          +35.9          +15.0
-``fftN_*``         out +146.5         +117.7         +73.9
-``dmN_*``          in  +52.1          +4.2           +2.9
-``dmN_credit``     out +118.0         +70.1          +38.7
-``cfg_*``          in  +2,346.0       +2,346.0       +13.0
-``cfg_ack``,       out +2,276.6       +2,276.6       +61.4
+``adcN_*``         in  +57.4          +31.0          +24.0
+``fftN_ready``     in  +60.9          +32.1          +21.7
+``fftN_*``         out +118.6         +89.8          +60.2
+``dmN_*``          in  +52.5          +4.6           +2.9
+``dmN_credit``     out +121.0         +73.1          +38.4
+``cfg_*``          in  +2,347.8       +2,347.8       +12.3
+``cfg_ack``,       out +2,278.7       +2,278.7       +61.5
 ``cfg_rdata``
-``scan_in``        in  +65.0          +41.0          +12.1
-``scan_out``       out +29.5          +5.5           +50.5
+``scan_in``        in  +75.7          +51.7          +17.3
+``scan_out``       out +54.4          +30.4          +51.3
 ================== === ============== ============== ==========
 
 The scan rows are those of function mode and give the ``core_clk`` chains 0 to
@@ -364,9 +366,9 @@ Scan
 ``scan_en`` high shifts every chain and opens every clock gate, the gates of
 the replay buffer macros included. In function mode it must be low. Chain k
 runs from ``scan_in[k]`` to ``scan_out[k]``. The chains were stitched by
-location in the placement of ``route-8``, and the scan shift check passed on
+location in the placement of ``route-9``, and the scan shift check passed on
 its final netlist: all 16 chains, 15,271 flip-flops shifted in, read back and
-shifted out (``release-4``).
+shifted out, the 196 spare flip-flops set aside (``release-5``).
 
 ======== ============ ======================== ==================================
 Chains   Clock        Flip-flops               Shift
@@ -380,15 +382,59 @@ In shift the macros see every edge, and their enable, write and address
 inputs come from the function logic as in function mode, so the contents of
 the replay buffer are undefined after a scan load.
 
-The chains hold 15,271 of the 15,294 flip-flops (``route-8``). The other 23
+The chains hold 15,271 of the 15,294 flip-flops (``route-9``). The other 23
 are the asynchronous flip-flops of the reset synchronizers, which are in no
 chain. Shift runs at 100 MHz, a 10 ns period on both clocks
 (``constraints/sct_shift.sdc``), at either grade, with ``scan_en`` held high
 and the same port shares as function mode, so ``scan_in`` and ``scan_out``
 have 5 ns outside. Shift mode met setup with 3.30 ns of slack at SS and hold
-with 2.9 ps at FF (``signoff-9``, ``signoff-10``). Sign-off holds
+with 2.9 ps at FF (``signoff-11``, ``signoff-12``). Sign-off holds
 ``scan_en`` constant in each mode, so its own switching between shift and
 capture is not timed.
+
+Spare cells
+-----------
+
+The base layers hold 98 spare modules for a later functional change made in
+the metal layers alone. Each module has 21 spares and one tie cell, every
+cell of the RVT flavour.
+
+=================== ===================================== ========== ========
+Kind                Cell                                  One module In total
+=================== ===================================== ========== ========
+Inverter            ``INVx1``, ``INVx4``                  2 + 2      392
+Buffer              ``BUFx2``, ``BUFx6f``                 2 + 2      392
+NAND, NOR           ``NAND2x1``, ``NOR2x1``               2 + 2      392
+AND-OR, OR-AND      ``AO21x1``, ``OA21x2``                2 + 2      392
+XOR                 ``XOR2x1``                            2          196
+Hold delay          ``HB1xp67``                           1          98
+Scan flip-flop      ``SDFHx1`` (the chains' flip-flop)    2          196
+Tie                 ``TIELOx1``                           1          98
+=================== ===================================== ========== ========
+
+The modules stand on a staggered grid, four lines 19.6 um apart over the band
+between the macro rows and sixteen lines 15.4 um apart over the east column,
+so that every point of the standard-cell rows lies within 20 um of a complete
+module (17.8 um at the farthest on ``route-9``) and the east column, with the
+register port, register file, synchronizers, decision FIFOs, replay control
+and loop filter, has twice the band's density. The instances are named
+``spare_<module>_<role>`` (``spare_053_nand_0``), and a query for
+``spare_*`` finds them all. Every input of a spare, the flip-flops' clock,
+data and scan inputs included, is tied low through its own module's tie
+cell on the net ``spare_<module>_tie_net``, and every output is open. The
+spare flip-flops are on no scan chain and on no clock net, so the scan
+chains and the clock tree are those of the function logic alone.
+
+A metal-only change (``make metal-eco``) takes a netlist patch on the
+released build: it names the spares it uses, the pins it connects and
+disconnects and its new nets. The stage moves each used input off its tie,
+routes only the changed nets on M2 to M7 with every other wire held, and
+fails on any change to a cell, its place, fill, taps, the power grid or any
+other net. It compares the new GDS with the released one on every layer but
+M1 to M7 and V1 to V6. A spare flip-flop that the change clocks adds a sink
+to a leaf of the clock tree, which that change must list as an exception to
+the frozen tree. A spare used by a change is no longer counted as free by
+the spare check, which must then set that change's spares aside.
 
 Timing the block at the top
 ---------------------------
@@ -412,8 +458,9 @@ clocks, parasitics from the final routes and the block's own constraints:
 * From ``core_rst_n`` a maximum delay of one ``core_clk`` period, and from
   ``cfg_rst_n`` one ``cfg_clk`` period (5 ns), with ``-ignore_clock_latency``
   and no hold check. Each pin reaches only its own synchronizer. The
-  ``core_rst_n`` path inside the block takes 329 ps at SS, with 379.7 ps of
-  slack at 1.40 GHz and 331.7 ps at 1.50 GHz (``signoff-9``, ``signoff-10``).
+  ``core_rst_n`` path inside the block takes about 319 ps at SS, with 389.6 ps
+  of slack at 1.40 GHz and 341.6 ps at 1.50 GHz (``signoff-11``,
+  ``signoff-12``).
 * The port budgets of the section above, against the register nearest the
   mean clock arrival.
 
@@ -436,9 +483,9 @@ budget from the register of the port's clock that is nearest the mean clock
 arrival, and takes that register's late arrival for maximum delays and its
 early arrival for minimum delays. The hand-off files do the same with numbers,
 and each file's header names the register and its arrivals. The views of
-``route-8`` are read back at both grades, and the worst port of each interface
+``route-9`` are read back at both grades, and the worst port of each interface
 read by the views lies within the check's bound of 15 ps of sign-off at each
-grade (``release-4``). The worst port of each interface is in ``arcs_1400.txt``
+grade (``release-5``). The worst port of each interface is in ``arcs_1400.txt``
 and ``arcs_1500.txt``. Other ports were not compared.
 
 Hand-off views
@@ -449,7 +496,8 @@ Hand-off views
 and SHA-256 checksum, and ``make check_views`` reads the views back against
 the RTL ports and the final DEF. Before you use a set of views, check that the
 netlist's checksum in its ``MANIFEST`` is that of the layout you integrate
-(``route-8``: ``ef19626160e0...``). Release 1.2 is ``route-7``
+(``route-9``: ``983e8ee503a8...``). Release 1.3 is ``route-8``
+(``ef19626160e0...``), release 1.2 is ``route-7``
 (``a376a69ad49a...``), release 1.1 is ``route-6`` (``835b16a3c0da...``) and
 release 1.0 is ``route-5`` (``1fff5c5386c9...``). ``make views`` compares each
 grade against its own sign-off timing folder, which ``SIGNOFF_TIMING`` names
@@ -481,7 +529,7 @@ Arcs                ``arcs_1400.txt``,     each interface's worst slack by the v
 
 One set of timing views serves both grades. ``make views`` writes them at each
 grade's period and stops unless the two agree word for word and within 1 fs
-in every number (the fast view's minimum period of ``route-8`` differs by
+in every number (the fast view's minimum period of ``route-8`` differed by
 0.06 fs between the two sessions). The timing
 views are written from the function-mode constraints without their input
 drivers (``constraints/sct_views.sdc``), so your own drivers apply. Their arcs

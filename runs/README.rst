@@ -20,6 +20,7 @@ route-5 GDS            +2.7     0        +9.0    0        0       59,860
 route-6 GDS            +10.6    0        +7.6    0        0       59,813
 route-7 GDS            +14.7    0        +9.5    0        0       59,394
 route-8 GDS            +4.2     0        +2.9    0        0       59,707
+route-9 GDS            +4.6     0        +2.9    0        0       60,458
 ======= ============== ======== ======== ======= ======== ======= ==========
 
 synth-1 is at LANES = 2 and every later run at LANES = 1. The area is the
@@ -27,7 +28,8 @@ cell area plus the macros. From route-2 on, timing and DRC are the sign-off
 command's figures: worst setup at SS and worst hold (FF) in function mode.
 Those of route-4 come from signoff-5, those of route-5 from signoff-6,
 those of route-6 from signoff-7, those of route-7 from signoff-8 and those
-of route-8 from signoff-10 (at 666 ps; signoff-9 judges it at 714 ps), the
+of route-8 from signoff-10 (at 666 ps; signoff-9 judges it at 714 ps), those
+of route-9 from signoff-12 (signoff-11 judges it at 714 ps), the
 whole runs on each layout; those of route-2 and route-3 from signoff-1 and
 signoff-2.
 
@@ -107,8 +109,20 @@ Records
 * ``release-4.rst``: release 1.3 at commit ``2497b60``, ``make signoff`` with
   ``--release`` from a clean clone at both grades, the own checks, the views
   of both grades, and release 1.2 against release 1.3
-* ``signoff.csv``: the main figures of ``signoff-9`` (rows ``sct``) and
-  ``signoff-10`` (rows ``sct_1500``), written by ``signoff run --record`` for
+* ``route-9.rst``: release 1.4, spare cells, the south row mirrored, the
+  read gathers held, the calibrated tap search, the strong clock cells kept
+  apart, the ECO's hold mend, the attempts on the tree and the taps, and the
+  layouts that were not kept
+* ``route-9.png``: the final layout of route-9
+* ``metal-eco-1.rst``: the metal-only change stage tried on copies of the
+  first layout with spares and of route-9
+* ``signoff-11.rst``: the whole runs on route-9 with ``--record`` at 1.40 GHz
+  (signoff-11) and 1.50 GHz (signoff-12), both SIGNOFF PASS
+* ``release-5.rst``: release 1.4, ``make signoff`` with ``--release`` from a
+  clean clone at both grades, the own checks, the views of both grades, and
+  release 1.3 against release 1.4
+* ``signoff.csv``: the main figures of ``signoff-11`` (rows ``sct``) and
+  ``signoff-12`` (rows ``sct_1500``), written by ``signoff run --record`` for
   the record check of later whole runs
 * ``scan-shift-1.rst``: scan shift through every chain and the four-state
   check of the final netlist, each also seen to fail on a broken copy

@@ -109,7 +109,20 @@ and 1 to 1.7 mV in the stacks. The grid was that of route-7, no via
 missing. The tree stage now moves each strong clock cell that shares a rail
 segment with another to the nearest clear site, and places each feed buffer
 so during the search: 14 cells moved, none shared a segment after repair.
-The drop is in ``signoff-11`` and ``signoff-12``.
+Sign-off's drop analysis at each grade's workload current:
+
+========= ========== ========= ================ ================
+Grade     Rail       route-8   route-9          Worst point on route-9
+========= ========== ========= ================ ================
+1.40 GHz  VDD        0.71%     0.51% (3.57 mV)  a leaf buffer
+1.40 GHz  VSS        1.03%     0.62% (4.30 mV)  a trunk buffer
+1.50 GHz  VDD        0.76%     0.55% (3.83 mV)  a leaf buffer
+1.50 GHz  VSS        1.10%     0.66% (4.61 mV)  a trunk buffer
+========= ========== ========= ================ ================
+
+The worst points are now single buffers, ``clkbuf_leaf_33__019468_`` at
+(84.0, 133.7) um and ``clkbuf_2_0__f_core_clk`` at (244.4, 120.4) um
+(``signoff-11``, ``signoff-12``).
 
 Insertion delay
 ---------------

@@ -159,9 +159,23 @@ and 206.2 ps on the router's extraction (route-8: 301.5 and 211.3).
 The decision input registers sit 21.7 to 27.2 ps before the reference at SS
 and 1.6 to 8.9 ps after it at FF (nominal). Their leaves drive more wire and
 fewer cells than the reference's gated path, and wire delay is the same at
-both corners. The hold need at FF is 39.2 ps (25.4 clock, 8 uncertainty, 5.8
-library) against 35.2 ps on route-8. The setup and hold targets of release 1.3
-are still met (below), because the ECO no longer overpads these paths.
+both corners, so moving them later would trade setup at SS for hold at FF at
+about 1 to 0.7. They were not moved, so the port registers are not clocked
+nearer the reference than on route-8. The setup and hold targets of release
+1.3 are still met (below), because the ECO no longer overpads these paths.
+
+============================== ======================== ========================
+Figure                         route-8                  route-9
+============================== ======================== ========================
+Insertion, SS (own check)      301.5 ps                 299.3 ps
+Insertion, FF (own check)      211.3 ps                 206.2 ps
+Register skew (own check)      28.2 ps                  40.3 ps
+Port skew, SS (sign-off)       8.4 ps                   23.8 ps
+Decision input hold need, FF   35.2 ps: clock 21.1      39.2 ps: clock 25.4
+                               (3.0 arrival, 18.2       (7.9 arrival, 17.6
+                               derate), uncertainty 8,  derate), uncertainty 8,
+                               library 6.0              library 5.8
+============================== ======================== ========================
 
 ECO
 ---

@@ -36,7 +36,7 @@ The 1.40 GHz release run:
 
 ::
 
-   signoff: sct (block, asap7)
+   signoff 1.6d: sct (block, asap7)
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS sct: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
@@ -44,7 +44,7 @@ The 1.50 GHz release run:
 
 ::
 
-   signoff: sct_1500 (block, asap7)
+   signoff 1.6d: sct_1500 (block, asap7)
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS sct_1500: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 

@@ -31,6 +31,9 @@ EDGES = [
 # The south row is mirrored top to bottom, so that both rows' read pins face the band. The macro's
 # pins lie on its west edge in R0, so the west macro of a pair must stand in MY or R180, and the
 # east one in R0 or MX, for the pair to face its channel.
+# South row offset from the core edge, um
+SOUTH_ROW_RAISE = 0.024
+
 ORIENTATIONS = {0: ("MY", "R0"), 1: ("R180", "MX")}
 DEF_ORIENT = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
 CLOCK_PORTS = {"core_clk", "cfg_clk"}
@@ -201,11 +204,15 @@ def check_macros(design, cells):
         check(placed and len(row) > 0, f"chain {chain} macros are fixed in place")
         if not placed or not row:
             continue
+        # The mirrored south row stands half an M4 track above the core's edge, which puts its
+        # flipped pins on the tracks.
         if edge == "north":
             flush = all(abs(c["y"] + height - top) < 0.001 for _, _, c in row)
+            check(flush, f"chain {chain} macros are flush with the {edge} edge of the core")
         else:
-            flush = all(abs(c["y"] - bottom) < 0.001 for _, _, c in row)
-        check(flush, f"chain {chain} macros are flush with the {edge} edge of the core")
+            flush = all(abs(c["y"] - bottom - SOUTH_ROW_RAISE) < 0.001 for _, _, c in row)
+            check(flush, f"chain {chain} macros stand {SOUTH_ROW_RAISE * 1000:.0f} nm above the {edge} edge "
+                         f"of the core")
         check(abs(row[0][0] - left) < 0.001, f"chain {chain} row starts at the west edge of the core")
         orientations = [c["orient"] for _, _, c in row]
         west, east = ORIENTATIONS[chain]

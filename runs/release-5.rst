@@ -26,8 +26,15 @@ a clean clone beside the working checkout, from an empty build folder:
    checkout at ``fc61f7e``, on the route-9 build and the timing folders of
    ``signoff-11`` and ``signoff-12``: both passed.
 
-Release 1.4 is commit ``fc61f7e``. The commits after it change documents and
-records only; sign-off and the layout read none of them.
+Release 1.4 is commit ``fc61f7e``. The commits after it change documents,
+records and one own check; sign-off and the layout read none of them. A CI
+trial from a clean clone after the release found that ``make check_floorplan``
+(in CI and ``make all``, not in ``make signoff``) still wanted the south row
+flush with the core's edge and failed on route-9, whose row stands 24 nm
+above it. Commit ``633a9dc`` holds the row at that offset; the check passes on
+route-9 and fails on route-8's flush row. The same trial stopped at the tree
+stage because the machine's disk had filled and truncated the trial route's
+parasitics; it was started again on ``633a9dc`` with the disk freed.
 
 Verdicts
 --------

@@ -24,6 +24,7 @@ include tests/rtl/output_depth.mk
 include tests/spares/spares.mk
 include flow/tree_stages.mk
 include flow/metal_eco.mk
+include eco/eco1.mk
 
 .PHONY: all ci model lint bench lock synth early-synth early signoff check_power_sources routed_signoff
 

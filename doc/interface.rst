@@ -197,10 +197,11 @@ point given in the last column.
 ======= ================== ====== ============== ===================================
 Address Name               Access Reset          Takes effect
 ======= ================== ====== ============== ===================================
-0x00    ``ID``             RO     0x5C70_00LL    (LL is LANES)
+0x00    ``ID``             RO     0x5C70_RRLL    (RR is the metal revision, LL is
+                                                 LANES)
 0x01    ``CONTROL``        RW     0x0000_000F    bits 0-1 at the estimator's next
                                                  symbol, bits 2-3 at the next live
-                                                 symbol start
+                                                 symbol start, bit 4 immediately
 0x02    ``SYMBOL_LENGTH``  RW     5120           next live symbol start
 0x03    ``MIDDLE``         RW     3072           next live symbol start
 0x04    ``THRESHOLD``      RW     0x0400_0000    next live symbol start
@@ -229,7 +230,17 @@ Bit  Function
 2    Loop enable. When 0, a closed symbol updates neither the ratio nor the
      error sum.
 3    Replay enable. When 0, no replay is requested.
+4    Read-to-clear (ECO 1). When 1, a read of ``UPDATE_COUNT``,
+     ``REPLAY_COUNT`` or ``EVENT_COUNT`` clears the register's two counters.
+     Reset 0.
 ==== ====================================================================
+
+Releases up to 1.4 have no bit 4. It reads 0 there and ignores writes.
+
+``ID`` bits 31:16 read 0x5C70 and bits 7:0 the lane count (LANES). Bits 15:8
+read the metal revision, which counts the metal-only changes made on the same
+base layers: 0x00 up to release 1.4 and 0x01 from ECO 1 (release 1.5). Read it
+to tell the layouts apart.
 
 A stream whose bit is 0 still delivers decisions, closes symbols and receives
 credits. Its decisions are left out of the sums.
@@ -286,9 +297,21 @@ dropped.
 ``EVENT_COUNT``: bits 15:0 count replays that were overtaken and ended early,
 bits 31:16 decisions dropped at a full FIFO (both streams).
 
-Counters saturate at 0xFFFF. Writing 1 to ``CLEAR`` bit 0 clears all
-counters. If a counter is incremented in the same cycle as the clear, it reads
-0 afterwards and the event is lost.
+Counters saturate at 0xFFFF. Writing 1 to ``CLEAR`` bit 0 clears all six
+counters. A core reset sets all six to 0.
+
+With ``CONTROL`` bit 4 set, a read of a counter register returns its two
+counters and clears them in the core cycle in which the read takes place. A
+counter that is cleared, by such a read or by ``CLEAR``, starts again from the
+events of that cycle (0 or 1, or 0 to 2 for the dropped decisions of both
+streams), whatever its count was, so the next read returns them. Every event
+is then returned by exactly one read, unless a counter saturates between two
+reads, in which case the read returns 0xFFFF and the excess is lost. Software
+that keeps totals adds up the reads. With bit 4 at 0 a read leaves the counters
+as they are.
+
+Releases up to 1.4 have no read-to-clear. There a counter that is cleared by
+``CLEAR`` reads 0 afterwards, and an event in the clear's cycle is lost.
 
 Framing, updates and replays at the ports
 ------------------------------------------
@@ -354,7 +377,23 @@ Case                                        Outcome
 =========================================== ==================================
 Register write while the core updates the   The core's status registers are
 same register                               read only; no conflict
-Counter clear and increment in one cycle    Counter reads 0; event lost
+Counter clear (``CLEAR``) and event in one  Counter restarts at that cycle's
+cycle                                       events (0 to 2), which the next
+                                            read returns. Up to release 1.4:
+                                            counter reads 0, events lost
+Counter read with ``CONTROL`` bit 4 set and The read returns the count before
+event in one cycle                          the event, and the counter
+                                            restarts at that cycle's events.
+                                            Up to release 1.4: no read-to-clear
+Read of a saturated counter with bit 4 set  Returns 0xFFFF, and the counter
+                                            restarts at that cycle's events.
+                                            Events beyond 0xFFFF since the last
+                                            read are lost
+Core reset in the cycle of a counter read   Every counter and bit 4 are 0
+or of a ``CLEAR``                           after the reset, whatever the
+                                            events. The access is handled
+                                            as one made while the core is in
+                                            reset (below)
 Overrun and W1C clear of STATUS bit 0 in    Bit stays set
 one cycle
 Register write near a live symbol start     Applied at that or the next

@@ -2,9 +2,15 @@
 
 include tools/tools.mk
 
+# The netlist, RTL list, hint folder and work folder default to the frozen design and can be given on the command line.
+# The work folder must be a real path, because the checker refuses the build link.
 EQUIV_FINAL_NETLIST ?= build/sct/final.v
-EQUIV_FINAL_DIR = $(realpath build)/equivfinal/final
-EQUIV_SELFTEST_DIR = $(realpath build)/equivfinal/selftest
+EQUIV_FINAL_RTL_FILES ?= $(RTL_FILES)
+EQUIV_FINAL_HINTS ?= build/sct/synth_stages
+EQUIV_FINAL_WORK ?= $(realpath build)/equivfinal
+EQUIV_FINAL_DIR = $(EQUIV_FINAL_WORK)/final
+EQUIV_SELFTEST_DIR = $(EQUIV_FINAL_WORK)/selftest
+EQUIV_FINAL_HINTS_NAME = $(notdir $(patsubst %/,%,$(EQUIV_FINAL_HINTS)))
 
 # The repair brings in SLVT cells that synthesis never read, so the routed netlist needs every flavour.
 EQUIV_FINAL_LIBS = $(foreach vt,RVT LVT SLVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
@@ -88,14 +94,14 @@ export EQUIV_PLANT_PY
 # Scan is held off, so the chain outputs are taken off both designs.
 # Tap and filler cells have no Liberty view, and only those with no pin at all are dropped from the copy.
 .PHONY: equiv-final equiv-final-selftest
-equiv-final: $(EQUIV_FINAL_NETLIST) $(RTL_FILES)
+equiv-final: $(EQUIV_FINAL_NETLIST) $(EQUIV_FINAL_RTL_FILES)
 	@rm -rf $(EQUIV_FINAL_DIR)
 	@mkdir -p $(EQUIV_FINAL_DIR)/in
-	@echo "equivalence: reference from $(words $(RTL_FILES)) RTL files, without scan_out"
+	@echo "equivalence: reference from $(words $(EQUIV_FINAL_RTL_FILES)) RTL files, without scan_out"
 	$(SYNTH) ref --top sct $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
-		--findings $(EQUIV_FINAL_DIR)/in/reference.found -o $(EQUIV_FINAL_DIR)/in/reference.v $(RTL_FILES) \
+		--findings $(EQUIV_FINAL_DIR)/in/reference.found -o $(EQUIV_FINAL_DIR)/in/reference.v $(EQUIV_FINAL_RTL_FILES) \
 		> $(EQUIV_FINAL_DIR)/reference.log 2>&1 || { cat $(EQUIV_FINAL_DIR)/reference.log; exit 1; }
-	cp -r build/sct/synth_stages $(EQUIV_FINAL_DIR)/in/
+	cp -r $(EQUIV_FINAL_HINTS) $(EQUIV_FINAL_DIR)/in/
 	@echo "equivalence: copy of $(EQUIV_FINAL_NETLIST) without scan_out and physical-only cells"
 	sed -E -e '/^ (TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* [^ ]+ \(\);$$/d' \
 		-e 's/^ output (\[[0-9]+:[0-9]+\] )?scan_out;$$/ wire \1scan_out;/' $(EQUIV_FINAL_NETLIST) \
@@ -117,7 +123,7 @@ equiv-final: $(EQUIV_FINAL_NETLIST) $(RTL_FILES)
 	   echo "coarse_cells: true"; \
 	   echo "clock: ['core_clk', 'cfg_clk']"; \
 	   echo "control_rule: off"; \
-	   echo "hints: ['in/synth_stages']"; \
+	   echo "hints: ['in/$(EQUIV_FINAL_HINTS_NAME)']"; \
 	   echo "budget_wall_s: 900"; \
 	   echo "threads: $(EQUIV_THREADS)"; } > $(EQUIV_FINAL_DIR)/job.yaml
 	@echo "equivalence: routed netlist against the RTL, log in $(EQUIV_FINAL_DIR)/equiv.log"
@@ -134,7 +140,7 @@ equiv-final-selftest: equiv-final
 	@rm -rf $(EQUIV_SELFTEST_DIR)
 	@mkdir -p $(EQUIV_SELFTEST_DIR)/in
 	cp -r $(EQUIV_FINAL_DIR)/in/reference.v $(EQUIV_FINAL_DIR)/in/reference.v.boxes \
-		$(EQUIV_FINAL_DIR)/in/synth_stages $(EQUIV_SELFTEST_DIR)/in/
+		$(EQUIV_FINAL_DIR)/in/$(EQUIV_FINAL_HINTS_NAME) $(EQUIV_SELFTEST_DIR)/in/
 	{ cat $(EQUIV_FINAL_DIR)/job.yaml; echo "search: moved"; } > $(EQUIV_SELFTEST_DIR)/job.yaml
 	python3 -c "$$EQUIV_PLANT_PY" $(EQUIV_FINAL_DIR)/in/final.v $(EQUIV_SELFTEST_PORT) \
 		$(EQUIV_SELFTEST_DIR)/in/final.v $(EQUIV_SELFTEST_DIR)/planted.txt

@@ -23,14 +23,19 @@ export PNR_SETUP_HOOK := tools/pnr_setup.tcl
 PNR_EXE := /usr/local/bin/laypnr
 
 # Synthesis
-SYNTH_NETLIST := build/sct/synth.v
-SYNTH_REPORTS := build/synth
+# Another RTL is synthesized beside the frozen design by giving its own folders and files on the make command line.
+# The defaults build the frozen design, whose netlist the floorplan reads.
+SYNTH_DIR ?= build/sct
+SYNTH_REPORTS ?= build/synth
+SYNTH_RTL_FILES ?= $(RTL_FILES)
+SYNTH_DESIGN ?= design.json
+SYNTH_NETLIST := $(SYNTH_DIR)/synth.v
 
-$(SYNTH_NETLIST): tools/synth.tcl constraints/sct_func.sdc design.json $(RTL_FILES)
-	@mkdir -p build/sct $(SYNTH_REPORTS)
-	@rm -rf build/sct/synth_stages
-	@echo "synthesis: $(words $(RTL_FILES)) RTL files, $(SYNTH_THREADS) threads, log in $(SYNTH_REPORTS)/synth.log"
-	$(SYNTH) tools/synth.tcl $(SYNTH_THREADS) build/sct $(SYNTH_REPORTS) $(RTL_FILES) 2>&1 | tee $(SYNTH_REPORTS)/synth.log
+$(SYNTH_NETLIST): tools/synth.tcl constraints/sct_func.sdc $(SYNTH_DESIGN) $(SYNTH_RTL_FILES)
+	@mkdir -p $(SYNTH_DIR) $(SYNTH_REPORTS)
+	@rm -rf $(SYNTH_DIR)/synth_stages
+	@echo "synthesis: $(words $(SYNTH_RTL_FILES)) RTL files, $(SYNTH_THREADS) threads, log in $(SYNTH_REPORTS)/synth.log"
+	$(SYNTH) tools/synth.tcl $(SYNTH_THREADS) $(SYNTH_DIR) $(SYNTH_REPORTS) $(SYNTH_RTL_FILES) 2>&1 | tee $(SYNTH_REPORTS)/synth.log
 	@grep -h "FLOW-040" $(SYNTH_REPORTS)/synth.log
 	@$(MAKE) --no-print-directory synth-log-check
 
@@ -49,7 +54,8 @@ synth-log-check:
 
 # Equivalence of the synthesized netlist with the RTL
 # The checker refuses paths through the build link and inputs in its own folder, so it runs in the real folder with its inputs one level below.
-EQUIV_DIR = $(realpath build)/equiv
+# A work folder given on the command line must be a real path as well, such as one under $(realpath build).
+EQUIV_DIR ?= $(realpath build)/equiv
 EQUIV_LIBS = $(foreach vt,RVT LVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
 	INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz \
 	OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib)) \
@@ -61,7 +67,7 @@ EQUIV_LIBS = $(foreach vt,RVT LVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/N
 equiv-synth: $(SYNTH_NETLIST)
 	@rm -rf $(EQUIV_DIR)
 	@mkdir -p $(EQUIV_DIR)/in
-	cp -r build/sct/synth.v build/sct/synth_reference.v build/sct/synth_reference.v.boxes build/sct/synth_stages $(EQUIV_DIR)/in/
+	cp -r $(SYNTH_DIR)/synth.v $(SYNTH_DIR)/synth_reference.v $(SYNTH_DIR)/synth_reference.v.boxes $(SYNTH_DIR)/synth_stages $(EQUIV_DIR)/in/
 	@{ echo "input_paths:"; \
 	   echo "  - ['in/synth_reference.v', 'in/synth_reference.v.boxes']"; \
 	   echo "  - ['in/synth.v', 'in/synth_reference.v.boxes']"; \

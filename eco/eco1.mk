@@ -2,9 +2,13 @@
 
 ECO1 := build/eco1
 ECO1_SRC := $(ECO1)/src
+ECO1_LAYOUT := $(ECO1)/layout
 ECO1_SOURCE_PATCHES := $(wildcard eco/eco1/rtl.patch eco/eco1/tb.patch eco/eco1/model.patch)
+ECO1_NETLIST_PATCH := eco/eco1/netlist.patch
+ECO1_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/eco1/design.json"))["files"]))')
 
-.PHONY: eco1-src
+.PHONY: eco1-src eco1-synth eco1-equiv-synth eco1-layout eco1-layout-check eco1-equiv-final eco1-spare-check \
+	eco1-cone-check eco1-cone-check-selftest eco1
 
 eco1-src: $(ECO1_SRC)/patched.txt
 
@@ -20,3 +24,53 @@ $(ECO1_SRC)/patched.txt: $(ECO1_SOURCE_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv 
 	done
 	@{ echo "# Sources of ECO 1, patched copies written by eco/eco1.mk"; \
 	   for patch in $(ECO1_SOURCE_PATCHES); do sha256sum $$patch; done; } > $@
+
+# Synthesize the patched RTL into its own folder
+# The rules are phony wrappers, because the synthesis rule's own target is the netlist in the given folder.
+ECO1_SYNTH_VARS = SYNTH_DIR=$(ECO1)/synth SYNTH_REPORTS=$(ECO1)/synth_reports \
+	SYNTH_DESIGN=eco/eco1/design.json SYNTH_RTL_FILES="$(ECO1_RTL_FILES)"
+
+eco1-synth: eco1-src
+	$(MAKE) --no-print-directory synth $(ECO1_SYNTH_VARS)
+
+eco1-equiv-synth: eco1-synth
+	@mkdir -p $(ECO1)
+	$(MAKE) --no-print-directory equiv-synth $(ECO1_SYNTH_VARS) EQUIV_DIR=$(realpath build)/eco1/equiv
+
+# Apply the netlist patch to route-9 in the metal layers alone
+# The base layout is read from build/sct and never rebuilt here.
+ECO1_METAL_VARS = PATCH=$(ECO1_NETLIST_PATCH) BASE=build/sct METAL_RESULTS=$(ECO1_LAYOUT)
+
+eco1-layout:
+	$(MAKE) --no-print-directory metal-eco $(ECO1_METAL_VARS)
+
+# Route and compare the DEF only, without the GDS merge
+eco1-layout-check:
+	$(MAKE) --no-print-directory $(ECO1_LAYOUT)/metal_eco_compare.txt $(ECO1_METAL_VARS)
+
+# Final netlist of the ECO against the patched RTL, with the patched synthesis's stages as hints
+ECO1_EQUIV_FINAL_VARS = EQUIV_FINAL_NETLIST=$(ECO1_LAYOUT)/final.v EQUIV_FINAL_RTL_FILES="$(ECO1_RTL_FILES)" \
+	EQUIV_FINAL_HINTS=$(ECO1)/synth/synth_stages EQUIV_FINAL_WORK=$(realpath build)/eco1/equivfinal
+
+eco1-equiv-final: eco1-synth
+	@test -s $(ECO1_LAYOUT)/final.v || { echo "eco1: no ECO layout in $(ECO1_LAYOUT), run make eco1-layout"; exit 1; }
+	@mkdir -p $(ECO1)/equivfinal
+	$(MAKE) --no-print-directory equiv-final $(ECO1_EQUIV_FINAL_VARS)
+
+# Gate-level check of the netlist patch against the RTL change, on route-9's netlist before any routing
+# Random states and inputs, biased to the counter addresses and saturated counters, are applied to the
+# patched and the released netlist, and each register's next state is compared with the change's rule.
+ECO1_CONE_CHECK = python3 eco/eco1/cone_check.py --netlist build/sct/final.v --lib-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+eco1-cone-check:
+	$(ECO1_CONE_CHECK) --patch $(ECO1_NETLIST_PATCH)
+
+# Show that the check fails on a patch that leaves one update count load on the event clear
+eco1-cone-check-selftest:
+	@mkdir -p $(ECO1)/selftest
+	grep -v "^connect _127557_/A3 net16366" $(ECO1_NETLIST_PATCH) > $(ECO1)/selftest/netlist_missing_move.patch
+	@status=0; $(ECO1_CONE_CHECK) --patch $(ECO1)/selftest/netlist_missing_move.patch || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "eco1-cone-check-selftest: the broken patch gave exit $$status"; exit 1; fi
+	@echo "eco1-cone-check-selftest: PASS"
+
+eco1: eco1-synth eco1-layout

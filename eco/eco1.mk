@@ -18,6 +18,7 @@ $(ECO1_SRC)/patched.txt: $(ECO1_SOURCE_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv 
 	@rm -rf $(ECO1_SRC)
 	@mkdir -p $(ECO1_SRC)
 	cp -r rtl tb model $(ECO1_SRC)/
+	ln -s $(CURDIR)/tests $(ECO1_SRC)/tests
 	@for patch in $(ECO1_SOURCE_PATCHES); do \
 	  echo "eco1: applying $$patch"; \
 	  patch -d $(ECO1_SRC) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \

@@ -1,7 +1,8 @@
 # Matapedia-SCT sign-off, 1.50 GHz grade (core_clk 666 ps)
-# The same netlist, DEF, GDS, benches and settings as the 1.40 GHz grade (signoff/sct.common.toml);
-# the limits file holds this grade's period, demapper budget and power goals (78 and 45 mW).
-include = ["signoff/sct_1500.limits.toml", "signoff/sct.power.toml", "signoff/sct.common.toml"]
+# The same netlist, DEF, GDS, benches and settings as the 1.40 GHz grade; the limits file holds this
+# grade's period, demapper budget and power goals (78 and 45 mW).
+include = ["signoff/sct_1500.limits.toml", "signoff/sct.power.toml", "signoff/sct.common.toml",
+           "signoff/sct.layout_route9.toml"]
 # design_1500.json is generated from design.json by scripts/grade_design.py --period-ns 0.666
 design = "design_1500.json"
 

@@ -1,0 +1,94 @@
+{
+  "top": "sct",
+  "files": [
+    "build/eco1/src/rtl/sct_pkg.sv",
+    "build/eco1/src/rtl/sct_coeff_pkg.sv",
+    "build/eco1/src/rtl/sct_sync.sv",
+    "build/eco1/src/rtl/sct_reset_sync.sv",
+    "build/eco1/src/rtl/sct_clock_gate.sv",
+    "build/eco1/src/rtl/sct_sram.sv",
+    "build/eco1/src/rtl/sct_capture.sv",
+    "build/eco1/src/rtl/sct_buffer.sv",
+    "build/eco1/src/rtl/sct_window.sv",
+    "build/eco1/src/rtl/sct_farrow_lane.sv",
+    "build/eco1/src/rtl/sct_output.sv",
+    "build/eco1/src/rtl/sct_nco.sv",
+    "build/eco1/src/rtl/sct_decision_in.sv",
+    "build/eco1/src/rtl/sct_estimator.sv",
+    "build/eco1/src/rtl/sct_loop_filter.sv",
+    "build/eco1/src/rtl/sct_replay_ctrl.sv",
+    "build/eco1/src/rtl/sct_cfg_port.sv",
+    "build/eco1/src/rtl/sct_regs.sv",
+    "build/eco1/src/rtl/sct.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.666,
+      "target_ns": 0.666
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "sct_tb",
+    "files": [
+      "tb/fakeram7_256x256.sv",
+      "build/eco1/src/tb/sct_ref_pkg.sv",
+      "build/eco1/src/tb/sct_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 25,
+    "plusargs": [
+      "+test=workload",
+      "+test=loop",
+      "+test=stress +seed=1",
+      "+test=stress +seed=2 +cfg_period_ns=5.03",
+      "+test=stress +seed=3",
+      "+test=overrun",
+      "+test=latency",
+      "+test=framing",
+      "+test=closes",
+      "+test=reset",
+      "+test=reset +seed=2 +verilator+rand+reset+2",
+      "+test=read_clear"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco1/src/model/sct_model.py",
+  "macros": [
+    "fakeram7_256x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/sct_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

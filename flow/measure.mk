@@ -12,20 +12,24 @@ MEASURE_FIGURES = $(foreach mode,$(MEASURE_MODES),$(MEASURE_DIR)/$(mode).tsv)
 OWN_CHECKS := python3 scripts/own_checks.py
 OWN_CHECKS_TESTS := tests/own_checks
 
+# Spares that a metal-only change uses, as its list of changes gives them (rows "spare NAME MASTER")
+# The figures and checks take the listed spares as design cells. Empty for a layout without a change.
+SPARE_USED ?=
+
 .PHONY: measure own-checks own-checks-selftest
 
 measure: $(MEASURE_FIGURES)
 
 # Clock tree, slew and area figures of one mode at both corners
-$(MEASURE_DIR)/%.tsv: flow/measure.tcl flow/setup.tcl $(RESULTS)/final.odb constraints/sct_%.sdc
+$(MEASURE_DIR)/%.tsv: flow/measure.tcl flow/setup.tcl $(RESULTS)/final.odb constraints/sct_%.sdc $(SPARE_USED)
 	@mkdir -p $(MEASURE_DIR)
-	INPUT_DB=$(RESULTS)/final.odb MODE=$* SDC=constraints/sct_$*.sdc $(PNR) flow/measure.tcl 2>&1 \
+	INPUT_DB=$(RESULTS)/final.odb MODE=$* SDC=constraints/sct_$*.sdc $(if $(SPARE_USED),SPARE_USED="$(SPARE_USED)" )$(PNR) flow/measure.tcl 2>&1 \
 	  | tee $(MEASURE_DIR)/$*.log; test $${PIPESTATUS[0]} -eq 0 && test -s $@
 
 # Judge the figures against the bars
 own-checks: $(MEASURE_FIGURES)
 	$(OWN_CHECKS) $(MEASURE_DIR) $(foreach mode,$(MEASURE_MODES),--mode $(mode)=constraints/sct_$(mode).sdc) \
-	  --pending signoff/pending
+	  --pending signoff/pending$(foreach list,$(SPARE_USED), --used $(list))
 
 # Show that the checks pass on good figures, fail on an SLVT share of 40%, on a spare pin on a clock
 # tree and on absent figures, and leave the SLVT share open where the pending list names it
@@ -44,6 +48,24 @@ define own_checks_expect
 	  fi
 endef
 
+# Cases with a list of used spares: figures measured with the list pass, figures and a list that
+# do not match fail, and a spare pin that the list leaves out on a clock tree fails the clock checks.
+# The list absent.tsv does not exist.
+OWN_CHECKS_USED_TESTS := tests/spares/figures
+OWN_CHECKS_KEYS := utilization slvt_share clock_skew macro_clock_offset clock_insertion clock_slew
+
+define own_checks_used_expect
+	@echo "own-checks-selftest: $(1) with $(or $(2),no list) must exit $(3) with $(4) $(5)"
+	@status=0; output=$$($(OWN_CHECKS) $(1) $(OWN_CHECKS_TEST_MODES) --pending $(OWN_CHECKS_TESTS)/pending \
+	  $(if $(2),--used $(2)) 2>&1) || status=$$?; \
+	  echo "$$output"; \
+	  found=$$(grep -E "^own: [a-z_]+ $(4)" <<< "$$output" | cut -d" " -f2 | tr "\n" " " || true); \
+	  if [ $$status -ne $(3) ] || [ "$$found" != "$(5) " ]; then \
+	    echo "own-checks-selftest: $(1) with $(or $(2),no list) gave exit $$status with $(4) $$found"; \
+	    exit 1; \
+	  fi
+endef
+
 own-checks-selftest:
 	@echo "own-checks-selftest: good figures must pass"
 	$(OWN_CHECKS) $(OWN_CHECKS_TESTS)/good $(OWN_CHECKS_TEST_MODES) --pending $(OWN_CHECKS_TESTS)/pending
@@ -51,6 +73,11 @@ own-checks-selftest:
 	$(call own_checks_expect,slvt,pending_slvt,0,OPEN,slvt_share)
 	$(call own_checks_expect,spare_clock,pending,1,FAIL,clock_skew macro_clock_offset clock_insertion clock_slew)
 	$(call own_checks_expect,absent,pending,1,FAIL,figures utilization slvt_share clock_skew macro_clock_offset clock_insertion clock_slew)
+	$(call own_checks_used_expect,$(OWN_CHECKS_USED_TESTS)/used,$(OWN_CHECKS_USED_TESTS)/used.tsv,0,PASS,$(OWN_CHECKS_KEYS) used_spares)
+	$(call own_checks_used_expect,$(OWN_CHECKS_USED_TESTS)/used,,1,FAIL,used_spares)
+	$(call own_checks_used_expect,$(OWN_CHECKS_TESTS)/good,$(OWN_CHECKS_USED_TESTS)/used.tsv,1,FAIL,used_spares)
+	$(call own_checks_used_expect,$(OWN_CHECKS_USED_TESTS)/used_clock,$(OWN_CHECKS_USED_TESTS)/used.tsv,1,FAIL,clock_skew macro_clock_offset clock_insertion clock_slew)
+	$(call own_checks_used_expect,$(OWN_CHECKS_USED_TESTS)/used,$(OWN_CHECKS_USED_TESTS)/absent.tsv,1,FAIL,figures used_spares)
 	@echo "own-checks-selftest: PASS"
 
 # Flow against sign-off timing on the final layout

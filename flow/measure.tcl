@@ -15,6 +15,41 @@ proc row {args} {
 }
 puts "measure: mode $mode, $::env(INPUT_DB)"
 
+# Read the spares that a change uses
+# A listed spare is a design cell here, so its clock pin is a sink of its tree. Every listed name
+# must be a spare gate or flop of this layout.
+set used_spares {}
+if {[info exists ::env(SPARE_USED)] && [string trim $::env(SPARE_USED)] ne ""} {
+  foreach path $::env(SPARE_USED) {
+    set handle [open $path]
+    foreach line [split [read $handle] \n] {
+      set fields [regexp -all -inline {\S+} $line]
+      if {[lindex $fields 0] ne "spare"} {
+        continue
+      }
+      if {[llength $fields] != 3} {
+        error "measure: $path: expected spare, a cell and its master, found '$line'"
+      }
+      lassign $fields - name master_name
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || ![regexp {^spare_[0-9]{3}_} $name] || [string match *_tie $name]
+          || [[$inst getMaster] getName] ne $master_name} {
+        error "measure: $name, listed in $path as a used $master_name, is no usable spare cell of the layout"
+      }
+      dict set used_spares $name $master_name
+    }
+    close $handle
+  }
+  if {[dict size $used_spares] == 0} {
+    error "measure: $::env(SPARE_USED) names no used spare"
+  }
+  puts "measure: $::env(SPARE_USED): spares that the change uses: [dict size $used_spares]"
+}
+
+proc set_aside {name} {
+  expr {[string match spare_* $name] && ![dict exists $::used_spares $name]}
+}
+
 # Count cells and area by master class
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -25,7 +60,7 @@ foreach group {cell tap filler macro slvt lvt rvt} {
 }
 set spare_cells 0
 foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]]} {
+  if {[set_aside [$inst getName]]} {
     incr spare_cells
   }
   set master [$inst getMaster]
@@ -98,14 +133,19 @@ foreach clock [all_clocks] {
 
 # Trace each clock tree from its port
 # Buffers, inverters and clock gates are followed, and every other pin ends a branch. Spare cells
-# are set aside by name, and any of their pins that a tree reaches is counted against it.
+# that no change uses are set aside by name, and any of their pins that a tree reaches is counted
+# against it.
 set sink_pins {}
 set spare_registers 0
+set used_registers 0
 foreach pin [all_registers -clock_pins] {
   set inst [sta::sta_to_db_inst [get_property $pin instance]]
-  if {[string match spare_* [$inst getName]]} {
+  if {[set_aside [$inst getName]]} {
     incr spare_registers
     continue
+  }
+  if {[dict exists $used_spares [$inst getName]]} {
+    incr used_registers
   }
   dict set sink_pins [get_full_name $pin] [[$inst getMaster] isBlock]
 }
@@ -127,7 +167,7 @@ foreach clock [all_clocks] {
       lappend nets($clock_name) $net
       foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
         set pin_name [get_full_name $pin]
-        if {[string match spare_* [get_full_name [get_property $pin instance]]]} {
+        if {[set_aside [get_full_name [get_property $pin instance]]]} {
           lappend spare_clock_pins "$pin_name ($clock_name)"
           continue
         }
@@ -171,6 +211,11 @@ row figure - - spare_registers $spare_registers
 row figure - - spare_clock_pins [llength $spare_clock_pins]
 puts "measure: $spare_cells spare cells and $spare_registers spare register clock pins set aside,\
   [llength $spare_clock_pins] spare pins on a clock tree"
+if {[dict size $used_spares] > 0} {
+  row figure - - spare_used [dict size $used_spares]
+  row figure - - spare_used_registers $used_registers
+  puts "measure: used spares judged as design cells: [dict size $used_spares], register clock pins among them: $used_registers"
+}
 foreach entry [lrange $spare_clock_pins 0 9] {
   puts "measure: spare pin on a clock tree: $entry"
 }

@@ -8,6 +8,8 @@ import re
 import sys
 from collections import defaultdict
 
+from spare_check import Unreadable, read_used, strangers
+
 # Targets
 UTILIZATION = 0.63
 UTILIZATION_TOLERANCE = 0.01
@@ -340,7 +342,7 @@ def check_layers(design, flow):
           and float(aspect.group(1)) == ASPECT, "the floorplan sizes the core at 63% and 1.5:1")
 
 
-def check_scan(design, cells):
+def check_scan(design, cells, used=None):
     components = design["components"]
     drivers = {}
     loads = defaultdict(list)
@@ -391,13 +393,26 @@ def check_scan(design, cells):
     flops = {name for name, c in components.items() if c["master"].startswith("SDF")} - spare_flops
     print(f"check_floorplan: {len(spares)} spare cells set aside by name, {len(spare_flops)} of them flip-flops")
 
+    # Judge the spares that the change uses as design cells
+    # A used flop may take a clock, but must stay off the chains like every other spare flop.
+    idle = spares
+    if used is not None:
+        unusable = strangers(used, {name: components[name]["master"] for name in spares})
+        check(not unusable, "every listed spare is a spare cell of the layout"
+              + (f" ({len(unusable)}, such as {next(iter(unusable))})" if unusable else ""))
+        taken = set(used) - set(unusable)
+        idle = spares - taken
+        print(f"check_floorplan: used spares judged as design cells: {len(taken)},"
+              f" flip-flops among them: {len(taken & spare_flops)}")
+
     # Find every spare pin on a clock net
+    # The clock pin of a used flop does not mark its net, because a listed flop may keep it on the tie.
     def clock_net(net):
         return net_root(net) in CLOCK_PORTS or any(
             pin in ("CLK", "clk") and inst not in spares for inst, pin in loads.get(net, []))
 
     clocked = sorted(f"{inst}/{pin}" for (inst, pin), net in pin_net.items()
-                     if inst in spares and net is not None and clock_net(net))
+                     if inst in idle and net is not None and clock_net(net))
     check(not clocked, "no spare cell is on a clock net"
           + (f" ({len(clocked)}, such as {clocked[0]})" if clocked else ""))
 
@@ -458,7 +473,19 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF after the power grid")
     parser.add_argument("--placed", required=True, help="DEF after placement")
     parser.add_argument("--flow", default="flow", help="folder of the layout scripts")
+    parser.add_argument("--used", action="append",
+                        help="list of the spares that a change uses, rows 'spare NAME MASTER'; may be given more than once")
     arguments = parser.parse_args()
+
+    used = None
+    for path in arguments.used or []:
+        try:
+            listed = read_used(path)
+        except Unreadable as error:
+            print(f"check_floorplan: FAIL, {error}")
+            return 1
+        print(f"check_floorplan: {path}: spares that the change uses: {len(listed)}")
+        used = (used or {}) | listed
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
     lefs = [os.path.join(platform, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
@@ -478,7 +505,7 @@ def main():
     check_taps(placed, cells)
     check_pins(placed)
     check_layers(placed, arguments.flow)
-    check_scan(placed, cells)
+    check_scan(placed, cells, used)
 
     if failures:
         print(f"check_floorplan: FAIL, {len(failures)} of the checks above")

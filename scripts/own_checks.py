@@ -8,6 +8,8 @@ import re
 import sys
 from pathlib import Path
 
+from spare_check import Unreadable, read_used
+
 # Bars of the specification
 SLVT_SHARE_PCT = 35.0
 UTILIZATION_PCT = 80.0
@@ -21,6 +23,7 @@ DESIGN_KEYS = ("core_area_um2", "cell_count", "cell_area_um2", "tap_count", "tap
                "macro_count", "macro_area_um2", "utilization_pct", "slvt_count_pct",
                "slvt_area_pct", "untraced_sinks")
 SPARE_KEYS = ("spare_cells", "spare_registers", "spare_clock_pins")
+USED_KEYS = ("spare_used", "spare_used_registers")
 CLOCK_KEYS = ("sinks", "unclocked_sinks", "latency_min_ps", "latency_mean_ps", "latency_max_ps",
               "skew_ps", "earliest_sink", "latest_sink", "report_setup_skew_ps",
               "report_hold_skew_ps")
@@ -222,6 +225,9 @@ def spare_pins_on_trees(modes):
         cells, registers, pins = (figures.design[key] for key in SPARE_KEYS)
         print(f"  {mode}: {cells:.0f} spare cells and {registers:.0f} spare register clock pins set aside by name,"
               f" {pins:.0f} spare pins on a clock tree")
+        if all(key in figures.design for key in USED_KEYS):
+            print(f"  {mode}: used spares judged as design cells: {figures.design['spare_used']:.0f},"
+                  f" register clock pins among them: {figures.design['spare_used_registers']:.0f}")
         if pins != 0 and math.isfinite(pins):
             clocked[mode] = pins
     return clocked
@@ -343,12 +349,32 @@ def check_clocks(report, modes, sdcs):
     report.result("clock_slew", not over and worst is not None, figure, slew_bar)
 
 
+def check_used(report, modes, used):
+    """Figures measured with exactly the list of used spares that the check is given."""
+    bar = f"figures measured with the {len(used)} listed used spares" if used else "figures measured without used spares"
+    counts = {mode: figures.design.get("spare_used") for mode, figures in modes.items()}
+    if not used:
+        measured = ", ".join(f"{count:.0f} in {mode}" for mode, count in counts.items() if count is not None)
+        report.broken("used_spares", f"figures measured with used spares ({measured}) and no list read", bar)
+        return
+    wrong = [f"{'none' if count is None else f'{count:.0f}'} in {mode}" for mode, count in counts.items()
+             if count != len(used) or "spare_used_registers" not in modes[mode].design]
+    if wrong:
+        report.broken("used_spares", f"used spares measured: {', '.join(wrong)}", bar)
+        return
+    registers = {figures.design["spare_used_registers"] for figures in modes.values()}
+    report.result("used_spares", True, f"{len(used)} used spares judged as design cells in every mode,"
+                  f" register clock pins among them: {' or '.join(f'{count:.0f}' for count in sorted(registers))}", bar)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("figures", type=Path, help="folder of the figure files, one MODE.tsv a mode")
     parser.add_argument("--mode", action="append", required=True, metavar="MODE=SDC",
                         help="a mode and its constraints, once for each mode")
     parser.add_argument("--pending", type=Path, help="list of open items")
+    parser.add_argument("--used", action="append", type=Path,
+                        help="list of the spares that a change uses, rows 'spare NAME MASTER'; may be given more than once")
     args = parser.parse_args()
 
     sdcs = {}
@@ -381,6 +407,13 @@ def main():
         else:
             print(f"  pending list {args.pending} does not exist")
             readable = False
+    used = {}
+    for path in args.used or []:
+        try:
+            used |= read_used(path)
+        except Unreadable as error:
+            print(f"  {error}")
+            readable = False
     if not readable:
         print("own: figures FAIL not every figure could be read (every mode and corner complete)")
 
@@ -392,6 +425,8 @@ def main():
     else:
         for key in ("clock_skew", "macro_clock_offset", "clock_insertion", "clock_slew"):
             report.broken(key, "constraints missing", "every mode's constraints")
+    if args.used or any("spare_used" in figures.design for figures in modes.values()):
+        check_used(report, modes, used)
 
     if report.failed or not readable:
         print("own: FAIL")

@@ -12,6 +12,8 @@ import time
 from collections import defaultdict
 from pathlib import Path
 
+from spare_check import Unreadable, read_used, strangers
+
 ROOT = Path(__file__).resolve().parents[1]
 CELL_MODEL_DIR = "platforms/asap7/verilog/stdcell"
 CELL_MODELS = [
@@ -224,7 +226,8 @@ def clock_root(net, netlist, driven):
 
 
 # Structural check of the chain file against the netlist
-def check_structure(netlist, chains, models):
+# A spare that the change uses is a design cell, except that a used flop stays off the chains.
+def check_structure(netlist, chains, models, used=None):
     problems = []
     spares = {name for name in netlist.instances if name.startswith(SPARE)}
     spare_flops = {name for name in spares if netlist.instances[name][0].startswith("SDF")}
@@ -232,6 +235,15 @@ def check_structure(netlist, chains, models):
     unchained = [name for name, (cell, _, _, _) in netlist.instances.items() if re.match(r"(DFF|DHL|DLL)", cell)]
     say(f"netlist holds {len(flops)} scan flops and {len(unchained)} other sequential cells")
     say(f"{len(spares)} spare cells set aside by name, {len(spare_flops)} of them scan flops")
+    idle = spares
+    if used is not None:
+        unusable = strangers(used, {name: netlist.instances[name][0] for name in spares})
+        if unusable:
+            shown = ", ".join(f"{name} ({reason})" for name, reason in list(unusable.items())[:3])
+            problems.append(f"{len(unusable)} listed names are no usable spare cell of the netlist: {shown}")
+        taken = set(used) - set(unusable)
+        idle = spares - taken
+        say(f"used spares judged as design cells: {len(taken)}, scan flops among them: {len(taken & spare_flops)}")
 
     # Only the asynchronous flops of the reset synchronizers may stay out of the chains
     plain = [name for name in unchained if not netlist.instances[name][0].startswith("DFFASR")]
@@ -261,7 +273,7 @@ def check_structure(netlist, chains, models):
     # Find every spare pin on a clock net
     driven = netlist.drivers(models)
     clocked = []
-    for name in sorted(spares):
+    for name in sorted(idle):
         for pin, net in netlist.instances[name][1].items():
             for bit in net.strip("{}").split(","):
                 root = clock_root(bit.strip(), netlist, driven) if bit.strip() else None
@@ -546,7 +558,7 @@ def write_spare_netlist(netlist, chains, chain, position, case, path):
     return name
 
 
-def spare_selftest(arguments, netlist, chains, models, work, started):
+def spare_selftest(arguments, netlist, chains, models, work, started, used):
     chain = arguments.cut_chain if arguments.cut_chain is not None else 7
     position = arguments.cut_position
     if position is None:
@@ -561,16 +573,27 @@ def spare_selftest(arguments, netlist, chains, models, work, started):
     else:
         say(f"self-test: {SELFTEST_SPARE} clocked from the clock net of {name} in {path.name}")
         expected = "on a clock net"
-    problems = check_structure(Netlist(path), copied, models)
+    problems = check_structure(Netlist(path), copied, models, used)
     for problem in problems:
         say(f"FAIL: {problem}")
     elapsed = time.monotonic() - started
-    found = [problem for problem in problems if expected in problem]
+
+    # A listed spare that is fine passes the structural check
+    if arguments.spare_pass:
+        if not problems:
+            say(f"self-test PASS: the spare {arguments.spare_case} case with the listed spares passed the structural check, {elapsed:.0f} s")
+            return
+        say(f"self-test FAIL: expected no fault with the listed spares, found {len(problems)}, {elapsed:.0f} s")
+        sys.exit(1)
+
+    expected = arguments.spare_expect or [expected]
+    missing = [text for text in expected if not any(text in problem for problem in problems)]
     others = [problem for problem in problems if "spare" not in problem]
-    if found and not others:
+    if not missing and not others:
         say(f"self-test PASS: the spare {arguments.spare_case} case failed the structural check, and nothing else failed, {elapsed:.0f} s")
         return
-    say(f"self-test FAIL: expected a fault that says '{expected}' and no other kind, found {len(found)} and {len(others)}, {elapsed:.0f} s")
+    shown = "', '".join(missing)
+    say(f"self-test FAIL: expected faults that say '{shown}' and no other kind, found {len(others)} of another kind, {elapsed:.0f} s")
     sys.exit(1)
 
 
@@ -592,8 +615,8 @@ def run_simulator(command, work, log_path):
     return log_path.read_text().splitlines()
 
 
-def check(arguments, netlist_path, chains, netlist, models, model_paths, work, label):
-    problems = check_structure(netlist, chains, models)
+def check(arguments, netlist_path, chains, netlist, models, model_paths, work, label, used):
+    problems = check_structure(netlist, chains, models, used)
     for problem in problems:
         say(f"FAIL: {problem}")
 
@@ -626,6 +649,12 @@ def main():
     parser.add_argument("--cut-kind", choices=["tie", "bypass"], default="tie", help="tie the SI pin low or bypass the flop before it")
     parser.add_argument("--spare-case", choices=["chain", "clock"],
                         help="self-test: add a spare flop to a chain or a clock net in a copy and expect the structural check to fail")
+    parser.add_argument("--spare-expect", action="append",
+                        help="self-test: text of a fault that the spare case must give (default: the case's own)")
+    parser.add_argument("--spare-pass", action="store_true",
+                        help="self-test: expect the spare case to pass, because the list names the added spare")
+    parser.add_argument("--used", action="append",
+                        help="list of the spares that a change uses, rows 'spare NAME MASTER'; may be given more than once")
     arguments = parser.parse_args()
 
     started = time.monotonic()
@@ -645,6 +674,14 @@ def main():
             raise CheckFailed(f"netlist {netlist_path} is missing")
 
         # Read the inputs
+        used = None
+        for path in arguments.used or []:
+            try:
+                listed = read_used(ROOT / path)
+            except Unreadable as error:
+                raise CheckFailed(str(error))
+            say(f"{path}: spares that the change uses: {len(listed)}")
+            used = (used or {}) | listed
         chains = read_chains(chains_path)
         say(f"reading {netlist_path}")
         netlist = Netlist(netlist_path)
@@ -654,12 +691,12 @@ def main():
         # Add a spare in a copy and expect the structural check alone to fail
         # The simulation is not run, because a spare stitched into a chain shifts like any other flop.
         if arguments.spare_case is not None:
-            spare_selftest(arguments, netlist, chains, models, work, started)
+            spare_selftest(arguments, netlist, chains, models, work, started, used)
             return
 
         # Check the real netlist
         if arguments.cut_chain is None:
-            problems, failed = check(arguments, netlist_path, chains, netlist, models, model_paths, work, "scan_shift")
+            problems, failed = check(arguments, netlist_path, chains, netlist, models, model_paths, work, "scan_shift", used)
             elapsed = time.monotonic() - started
             if problems or failed:
                 say(f"FAIL: {len(failed)} of {CHAINS} chains failed in simulation, {len(problems)} structural faults, {flops} flops, {elapsed:.0f} s")
@@ -680,7 +717,7 @@ def main():
         else:
             say(f"self-test: chain {chain} position {position - 1} bypassed, SI of {name} rewired in {cut_path.name}")
         cut_netlist = Netlist(cut_path)
-        problems, failed = check(arguments, cut_path, chains, cut_netlist, models, model_paths, work, label)
+        problems, failed = check(arguments, cut_path, chains, cut_netlist, models, model_paths, work, label, used)
         elapsed = time.monotonic() - started
         found = any(problem.startswith(f"chain {chain}:") for problem in problems)
         if failed == [chain] and found and len(problems) == 1:

@@ -20,6 +20,10 @@ SCAN_PORT = re.compile(r"scan_(en|in|out)\b")
 SCAN_PINS = {"SI", "SE"}
 EXAMPLES = 3
 
+# The band's rows end this far east of the core's west edge, and the east column lies beyond, as the
+# spare grid is laid.
+BAND_LENGTH_UM = 309.2
+
 
 class Unreadable(Exception):
     pass
@@ -52,6 +56,38 @@ def read_module(path):
     if TIE_ROLE not in roles or len(roles) < 2:
         raise Unreadable(f"{path} names no tie cell or no spare")
     return roles
+
+
+def read_used(path):
+    """Spares that a change uses, from the rows 'spare NAME MASTER' of its list of changes."""
+    if not os.path.isfile(path):
+        raise Unreadable(f"list of used spares {path} does not exist")
+    used = {}
+    with open(path) as lines:
+        for number, line in enumerate(lines, 1):
+            fields = line.split()
+            if fields[:1] != ["spare"]:
+                continue
+            if len(fields) != 3:
+                raise Unreadable(f"{path} line {number}: expected spare, a cell and its master, found '{line.strip()}'")
+            used[unescape(fields[1])] = fields[2]
+    if not used:
+        raise Unreadable(f"{path} names no used spare")
+    return used
+
+
+def strangers(used, spares):
+    """Listed names that are no usable spare of the layout, with the reason for each."""
+    found = {}
+    for name, master in sorted(used.items()):
+        match = NAME.match(name)
+        if name not in spares:
+            found[name] = "no spare cell of that name"
+        elif match and match.group(2) == TIE_ROLE:
+            found[name] = "a tie cell"
+        elif spares[name] != master:
+            found[name] = f"listed as {master}, placed as {spares[name]}"
+    return found
 
 
 def read_lef(paths):
@@ -347,10 +383,51 @@ class Findings:
         say(f"FAIL: {len(items)} {how}: {shown}")
 
 
-def check(design, masters, roles, min_modules, limit):
+def counted(number, noun):
+    return f"{number} {noun}" + ("" if number == 1 else "s")
+
+
+# Spares used and left, by kind
+# A module belongs to the east column when its centre lies east of the band's rows. The used spares
+# stay placed, so they still count in the modules and the reach.
+def print_used(modules, roles, masters, by_kind, used, rows):
+    band_end = min(row[0] for row in rows) + BAND_LENGTH_UM
+    east = set()
+    for number, cells in modules.items():
+        boxes = [footprint(masters, master, place) for _, master, place in cells.values() if place is not None]
+        if boxes and (min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2 > band_end:
+            east.add(number)
+    used_by_kind = Counter()
+    east_left = Counter()
+    for number, cells in modules.items():
+        for role, (name, master, _) in cells.items():
+            if name in used:
+                used_by_kind[(role, master)] += 1
+            elif number in east:
+                east_left[(role, master)] += 1
+    print(f"  {'Spares by kind':<34}{'count':>6}{'used':>6}{'left':>6}{'left east':>11}")
+    for role, master in roles.items():
+        count = by_kind.get((role, master), 0)
+        taken = used_by_kind[(role, master)]
+        print(f"    {role:<8} {master:<23}{count:>6}{taken:>6}{count - taken:>6}{east_left[(role, master)]:>11}")
+    spares = [key for key in roles.items() if key[0] != TIE_ROLE]
+    flops = [key for key in spares if "CLK" in masters[key[1]]["pins"]]
+    total = sum(by_kind.get(key, 0) for key in spares)
+    taken = sum(used_by_kind[key] for key in spares)
+    taken_flops = sum(used_by_kind[key] for key in flops)
+    left_east = sum(east_left[key] for key in spares)
+    left_east_flops = sum(east_left[key] for key in flops)
+    print(f"  {'Spares used':<34}{taken} of {total} ({counted(taken - taken_flops, 'gate')} and"
+          f" {counted(taken_flops, 'flop')})")
+    print(f"  {'Spares left in the east column':<34}{left_east} ({counted(left_east - left_east_flops, 'gate')} and"
+          f" {counted(left_east_flops, 'flop')}) in {len(east)} modules east of x = {band_end:.2f} um")
+
+
+def check(design, masters, roles, min_modules, limit, used=None):
     findings = Findings()
     components = design["components"]
     nets = design["nets"]
+    used = used or {}
 
     # Sort the spares into modules
     spares = {name: value for name, value in components.items() if name.startswith("spare_")}
@@ -363,6 +440,10 @@ def check(design, masters, roles, min_modules, limit):
             continue
         modules[match.group(1)][match.group(2)] = (name, master, place)
     findings.fail("names", misnamed, "cells named spare_ fit no role of the module list")
+    unusable = strangers(used, {name: master for name, (master, _) in spares.items()})
+    findings.fail("used", [f"{name} ({reason})" for name, reason in unusable.items()],
+                  "listed names are no usable spare cell of the layout")
+    used = {name: master for name, master in used.items() if name not in unusable}
 
     # Check every module against the module list
     incomplete = {}
@@ -399,7 +480,7 @@ def check(design, masters, roles, min_modules, limit):
     functions = []
     for name, (master, _) in spares.items():
         match = NAME.match(name)
-        if not match or match.group(2) not in roles:
+        if not match or match.group(2) not in roles or name in used:
             continue
         tie_net = f"spare_{match.group(1)}_tie_net"
         for pin, info in masters[master]["pins"].items():
@@ -424,8 +505,32 @@ def check(design, masters, roles, min_modules, limit):
     unclocked = []
     for number, cells in modules.items():
         unclocked += [f"{name}/CLK" for name, master, _ in cells.values()
-                      if "CLK" in masters[master]["pins"] and pin_nets.get((name, "CLK")) != [f"spare_{number}_tie_net"]]
+                      if "CLK" in masters[master]["pins"] and name not in used
+                      and pin_nets.get((name, "CLK")) != [f"spare_{number}_tie_net"]]
     findings.fail("flop clock", unclocked, "spare flop clock pins are not on their tie net")
+
+    # A used flop keeps its scan pins on the tie and feeds no scan input
+    chained = []
+    for name in sorted(used):
+        match = NAME.match(name)
+        if not match or match.group(2) not in roles:
+            continue
+        pins = masters[spares[name][0]]["pins"]
+        if "CLK" not in pins:
+            continue
+        tie_net = f"spare_{match.group(1)}_tie_net"
+        for pin in sorted(SCAN_PINS & set(pins)):
+            on = pin_nets.get((name, pin), [])
+            if not on:
+                chained.append(f"{name}/{pin} open")
+            chained += [f"{name}/{pin} on {net}" for net in on if net != tie_net]
+        for pin, info in sorted(pins.items()):
+            if info["direction"] != "OUTPUT":
+                continue
+            for net in pin_nets.get((name, pin), []):
+                if "scan" in function_of(*nets[net], components, masters, spares):
+                    chained.append(f"{name}/{pin} on {net} (scan)")
+    findings.fail("used flop", chained, "pins of used spare flops are on a scan chain or off their tie")
 
     # Tie nets hold their module's spare inputs and nothing else
     strays = []
@@ -481,9 +586,12 @@ def check(design, masters, roles, min_modules, limit):
     print(f"  {'Modules':<34}{len(modules)} ({len(complete)} complete"
           + "".join(f", {count} with {size} cells" for size, count in sorted(sizes.items())) + ")")
     print(f"  {'Spare cells':<34}{len(spares)} with the tie cells")
-    print(f"  {'Spares by kind':<34}{'count':>6}")
-    for role, master in roles.items():
-        print(f"    {role:<8} {master:<23}{by_kind.get((role, master), 0):>6}")
+    if used:
+        print_used(modules, roles, masters, by_kind, used, rows)
+    else:
+        print(f"  {'Spares by kind':<34}{'count':>6}")
+        for role, master in roles.items():
+            print(f"    {role:<8} {master:<23}{by_kind.get((role, master), 0):>6}")
     for (role, master), count in sorted(by_kind.items()):
         if roles.get(role) != master:
             print(f"    {role:<8} {master:<23}{count:>6}  (wrong master)")
@@ -506,6 +614,8 @@ def main():
     parser.add_argument("--min-modules", type=int, default=MIN_MODULES, help="fewest complete modules")
     parser.add_argument("--reach", type=float, default=REACH_UM, help="largest distance from a row point to a module, um")
     parser.add_argument("--lef", action="append", help="LEF files (default: the kit's cells and the memory)")
+    parser.add_argument("--used", action="append",
+                        help="list of the spares that a change uses, rows 'spare NAME MASTER'; may be given more than once")
     arguments = parser.parse_args()
 
     started = time.monotonic()
@@ -523,6 +633,11 @@ def main():
         if unknown:
             raise Unreadable(f"masters of the module list are in no LEF: {' '.join(unknown)}")
         say(f"{arguments.modules}: {len(roles) - 1} spares and a tie cell a module")
+        used = {}
+        for path in arguments.used or []:
+            listed = read_used(path)
+            say(f"{path}: spares that the change uses, judged as design cells: {len(listed)}")
+            used |= listed
 
         say(f"reading {arguments.def_path}")
         design = read_def(arguments.def_path, {name for name, master in masters.items() if master["class"] == "BLOCK"})
@@ -539,7 +654,7 @@ def main():
         say(f"FAIL: input not read: {error}")
         return 2
 
-    failed = check(design, masters, roles, arguments.min_modules, arguments.reach)
+    failed = check(design, masters, roles, arguments.min_modules, arguments.reach, used)
     elapsed = time.monotonic() - started
     if failed:
         say(f"FAIL: {', '.join(failed)}, {elapsed:.1f} s")

@@ -8,7 +8,7 @@ ECO1_NETLIST_PATCH := eco/eco1/netlist.patch
 ECO1_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/eco1/design.json"))["files"]))')
 
 .PHONY: eco1-src eco1-synth eco1-equiv-synth eco1-layout eco1-layout-check eco1-equiv-final eco1-spare-check \
-	eco1-cone-check eco1-cone-check-selftest eco1
+	eco1-cone-check eco1-cone-check-selftest eco1-bench eco1
 
 eco1-src: $(ECO1_SRC)/patched.txt
 
@@ -75,3 +75,15 @@ eco1-cone-check-selftest:
 	@echo "eco1-cone-check-selftest: PASS"
 
 eco1: eco1-synth eco1-layout
+
+# Spare check on the ECO layout with the list of spares that the change uses
+ECO1_SPARE_VARS = SPARE_DEF=$(ECO1_LAYOUT)/final.def SPARE_USED=$(ECO1_LAYOUT)/metal_eco_changes.tsv
+
+eco1-spare-check:
+	@test -s $(ECO1_LAYOUT)/metal_eco_changes.tsv || { echo "eco1: no change list in $(ECO1_LAYOUT), run make eco1-layout"; exit 1; }
+	$(MAKE) --no-print-directory spare-check $(ECO1_SPARE_VARS)
+
+# The patched design's benches, as sign-off runs them
+eco1-bench: eco1-src
+	@mkdir -p build/signoff
+	signoff run signoff/sct_eco1.toml --only lock,design,bench --out build/signoff/bench_eco1

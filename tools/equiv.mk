@@ -156,3 +156,70 @@ equiv-final-selftest: equiv-final
 	if ! grep -qF "Found difference for PO: $(EQUIV_SELFTEST_PORT) (" equiv.log; then \
 		echo "selftest: FAIL, the first difference is not at $(EQUIV_SELFTEST_PORT)"; exit 1; fi; \
 	echo "selftest: PASS, the doctored netlist was found different at $(EQUIV_SELFTEST_PORT)"
+
+# Equivalence of two netlists, such as a metal-only change's routed netlist against the synthesis of its changed RTL
+# Both copies lose scan_out and the physical-only cells, and registers pair by name or behaviour.
+EQUIV_GOLDEN_NETLIST ?= build/sct/synth.v
+EQUIV_CANDIDATE_NETLIST ?= build/sct/final.v
+EQUIV_NETLISTS_WORK ?= $(realpath build)/equivnetlists
+EQUIV_NETLISTS_DIR = $(EQUIV_NETLISTS_WORK)/compare
+EQUIV_NETLISTS_SELFTEST_DIR = $(EQUIV_NETLISTS_WORK)/selftest
+
+# Copy a netlist without scan_out and without cells that have no pin
+define equiv_netlist_copy
+	sed -E -e '/^ (TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* [^ ]+ \(\);$$/d' \
+		-e 's/^ +output (\[[0-9]+:[0-9]+\] )?scan_out;$$/ wire \1scan_out;/' $(1) \
+		| sed -z -e 's/,\n    scan_out)/)/' -e 's/\n    scan_out,\n/\n/' -e 's/, scan_out);/);/' > $(2)
+	@if grep -qE '^ +(output .*scan_out;|(TAPCELL|FILLER|DECAP))|^    scan_out[,)]|, scan_out\);' $(2); then \
+		echo "equivalence: the copy $(2) still holds scan_out or a physical-only cell"; exit 1; fi
+endef
+
+define equiv_netlists_job
+	@{ echo "input_paths:"; \
+	   echo "  - ['in/golden.v']"; \
+	   echo "  - ['in/candidate.v']"; \
+	   echo "verilog_design1_top: 'sct'"; \
+	   echo "verilog_design2_top: 'sct'"; \
+	   echo "liberty_files:"; \
+	   for lib in $(EQUIV_FINAL_LIBS); do echo "  - '$$lib'"; done; \
+	   echo "mode: replace"; \
+	   echo "reset: {core_rst_n: 0, cfg_rst_n: 0}"; \
+	   echo "reset_cycles: 16"; \
+	   echo "constants: {scan_en: 0}"; \
+	   echo "clock: ['core_clk', 'cfg_clk']"; \
+	   echo "control_rule: off"; \
+	   echo "budget_wall_s: 900"; \
+	   echo "threads: $(EQUIV_THREADS)"; } > $(1)/job.yaml
+endef
+
+.PHONY: equiv-netlists equiv-netlists-selftest
+equiv-netlists: $(EQUIV_GOLDEN_NETLIST) $(EQUIV_CANDIDATE_NETLIST)
+	@rm -rf $(EQUIV_NETLISTS_DIR)
+	@mkdir -p $(EQUIV_NETLISTS_DIR)/in
+	$(call equiv_netlist_copy,$(EQUIV_GOLDEN_NETLIST),$(EQUIV_NETLISTS_DIR)/in/golden.v)
+	$(call equiv_netlist_copy,$(EQUIV_CANDIDATE_NETLIST),$(EQUIV_NETLISTS_DIR)/in/candidate.v)
+	$(call equiv_netlists_job,$(EQUIV_NETLISTS_DIR))
+	@echo "equivalence: $(EQUIV_CANDIDATE_NETLIST) against $(EQUIV_GOLDEN_NETLIST), log in $(EQUIV_NETLISTS_DIR)/equiv.log"
+	@cd $(EQUIV_NETLISTS_DIR); status=0; \
+	$(EQUIV) --config job.yaml > equiv.log 2>&1 || status=$$?; \
+	grep -E "Verdict|diagnosis" equiv.log || echo "equivalence: the log holds no verdict"; \
+	echo "equivalence: exit $$status after $$SECONDS s"; \
+	exit $$status
+
+# The candidate with one inverter before dm0_credit turned into a buffer must be found different there
+equiv-netlists-selftest:
+	@test -s $(EQUIV_NETLISTS_DIR)/in/candidate.v || { echo "selftest: run make equiv-netlists first"; exit 1; }
+	@rm -rf $(EQUIV_NETLISTS_SELFTEST_DIR)
+	@mkdir -p $(EQUIV_NETLISTS_SELFTEST_DIR)/in
+	cp $(EQUIV_NETLISTS_DIR)/in/golden.v $(EQUIV_NETLISTS_SELFTEST_DIR)/in/
+	python3 -c "$$EQUIV_PLANT_PY" $(EQUIV_NETLISTS_DIR)/in/candidate.v $(EQUIV_SELFTEST_PORT) \
+		$(EQUIV_NETLISTS_SELFTEST_DIR)/in/candidate.v $(EQUIV_NETLISTS_SELFTEST_DIR)/planted.txt
+	$(call equiv_netlists_job,$(EQUIV_NETLISTS_SELFTEST_DIR))
+	@cd $(EQUIV_NETLISTS_SELFTEST_DIR); status=0; \
+	$(EQUIV) --config job.yaml > equiv.log 2>&1 || status=$$?; \
+	grep -E "Verdict|Found difference" equiv.log || echo "selftest: the log holds no verdict"; \
+	echo "selftest: exit $$status after $$SECONDS s"; \
+	if [ $$status -ne 1 ]; then echo "selftest: FAIL, the doctored netlist was not found different"; exit 1; fi; \
+	if ! grep -qF "Found difference for PO: $(EQUIV_SELFTEST_PORT) (" equiv.log; then \
+		echo "selftest: FAIL, the first difference is not at $(EQUIV_SELFTEST_PORT)"; exit 1; fi; \
+	echo "selftest: PASS, the doctored netlist was found different at $(EQUIV_SELFTEST_PORT)"

@@ -8,7 +8,7 @@ ECO1_NETLIST_PATCH := eco/eco1/netlist.patch
 ECO1_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/eco1/design.json"))["files"]))')
 
 .PHONY: eco1-src eco1-synth eco1-equiv-synth eco1-layout eco1-layout-check eco1-equiv-final eco1-spare-check \
-	eco1-cone-check eco1-cone-check-selftest eco1-bench eco1
+	eco1-equiv-final-selftest eco1-cone-check eco1-cone-check-selftest eco1-bench eco1
 
 eco1-src: $(ECO1_SRC)/patched.txt
 
@@ -49,14 +49,18 @@ eco1-layout:
 eco1-layout-check:
 	$(MAKE) --no-print-directory $(ECO1_LAYOUT)/metal_eco_compare.txt $(ECO1_METAL_VARS)
 
-# Final netlist of the ECO against the patched RTL, with the patched synthesis's stages as hints
-ECO1_EQUIV_FINAL_VARS = EQUIV_FINAL_NETLIST=$(ECO1_LAYOUT)/final.v EQUIV_FINAL_RTL_FILES="$(ECO1_RTL_FILES)" \
-	EQUIV_FINAL_HINTS=$(ECO1)/synth/synth_stages EQUIV_FINAL_WORK=$(realpath build)/eco1/equivfinal
+# Final netlist of the ECO against the patched RTL, in two decided proofs
+# The patched synthesis is proved equal to the patched RTL, and the ECO's routed netlist to that synthesis.
+# A direct proof of the routed netlist against the patched RTL ends with no answer (see tools/README.rst).
+ECO1_EQUIV_NETLISTS_VARS = EQUIV_GOLDEN_NETLIST=$(ECO1)/synth/synth.v EQUIV_CANDIDATE_NETLIST=$(ECO1_LAYOUT)/final.v \
+	EQUIV_NETLISTS_WORK=$(realpath build)/eco1/equivnetlists
 
-eco1-equiv-final: eco1-synth
+eco1-equiv-final: eco1-equiv-synth
 	@test -s $(ECO1_LAYOUT)/final.v || { echo "eco1: no ECO layout in $(ECO1_LAYOUT), run make eco1-layout"; exit 1; }
-	@mkdir -p $(ECO1)/equivfinal
-	$(MAKE) --no-print-directory equiv-final $(ECO1_EQUIV_FINAL_VARS)
+	$(MAKE) --no-print-directory equiv-netlists $(ECO1_EQUIV_NETLISTS_VARS)
+
+eco1-equiv-final-selftest: eco1-equiv-final
+	$(MAKE) --no-print-directory equiv-netlists-selftest $(ECO1_EQUIV_NETLISTS_VARS)
 
 # Gate-level check of the netlist patch against the RTL change, on route-9's netlist before any routing
 # Random states and inputs, biased to the counter addresses and saturated counters, are applied to the

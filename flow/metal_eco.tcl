@@ -6,6 +6,129 @@ set step $::env(METAL_ECO_STEP)
 set top_layer M7
 file mkdir $results
 
+proc fail {message} {
+  error "metal eco: $message"
+}
+
+# Protection marks of a design, each a pair of kind and name
+proc protection_marks {block} {
+  set marks {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      lappend marks [list instance [$inst getName]]
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+      lappend marks [list net [$net getName]]
+    }
+  }
+  return [lsort $marks]
+}
+
+proc read_marks {file} {
+  if {![file exists $file]} {
+    fail "no list of the base's dont_touch marks at $file"
+  }
+  set handle [open $file]
+  set marks {}
+  foreach line [split [read $handle] \n] {
+    if {[string match #* $line] || [string trim $line] eq ""} {
+      continue
+    }
+    set fields [split $line \t]
+    if {[llength $fields] != 2 || [lindex $fields 0] ni {instance net}} {
+      fail "cannot read the line '$line' of $file"
+    }
+    lappend marks $fields
+  }
+  close $handle
+  return [lsort $marks]
+}
+
+# List the dont_touch marks of the base database
+# The DEF carries none, so the save step sets them again from this list.
+if {$step eq "protect"} {
+  read_db $::env(BASE_DB)
+  set_thread_count $::env(THREADS)
+  set marks [protection_marks [ord::get_db_block]]
+  set handle [open [file join $results base_dont_touch.tsv] w]
+  puts $handle "# dont_touch marks of $::env(BASE_DB), written by flow/metal_eco.tcl"
+  foreach mark $marks {
+    puts $handle [join $mark \t]
+  }
+  close $handle
+  puts "metal eco: [llength $marks] dont_touch marks in $::env(BASE_DB)"
+  exit
+}
+
+# Check the marks of the saved database against the base and the spare rule of placement
+if {$step eq "check"} {
+  set saved_db [file join $results final.odb]
+  read_db $saved_db
+  set_thread_count $::env(THREADS)
+  set block [ord::get_db_block]
+  set base [read_marks [file join $results base_dont_touch.tsv]]
+  set saved [protection_marks $block]
+  set faults {}
+  foreach mark $base {
+    if {[lsearch -exact -sorted $saved $mark] < 0} {
+      lappend faults "[join $mark { }] is protected in the base and not in $saved_db"
+    }
+  }
+  foreach mark $saved {
+    if {[lsearch -exact -sorted $base $mark] < 0} {
+      lappend faults "[join $mark { }] is protected in $saved_db and not in the base"
+    }
+  }
+  set gates 0
+  set flops 0
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+      continue
+    }
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      incr flops
+      if {[$inst isDoNotTouch]} {
+        lappend faults "spare flop [$inst getName] is protected, which stops the clock tree builder"
+      }
+    } else {
+      incr gates
+      if {![$inst isDoNotTouch]} {
+        lappend faults "spare [$inst getName] is not protected"
+      }
+    }
+  }
+  set tie_nets 0
+  foreach net [$block getNets] {
+    if {[string match spare_*_tie_net [$net getName]]} {
+      incr tie_nets
+      if {![$net isDoNotTouch]} {
+        lappend faults "tie net [$net getName] is not protected"
+      }
+    }
+  }
+  set report [file join $results metal_eco_protect.txt]
+  set handle [open $report w]
+  puts $handle "# dont_touch marks of $saved_db against the base, written by flow/metal_eco.tcl"
+  puts $handle "marks: [llength $saved] in the saved database, [llength $base] in the base"
+  puts $handle "spares: $gates gates and ties protected, $flops flops free, $tie_nets tie nets protected"
+  foreach fault [lrange $faults 0 49] {
+    puts $handle "FAIL: $fault"
+  }
+  puts $handle "result: [expr {[llength $faults] ? {FAIL} : {PASS}}]"
+  close $handle
+  puts "metal eco: [llength $saved] dont_touch marks in $saved_db, [llength $base] in the base,\
+    $gates spare gates and ties, $tie_nets tie nets, $flops spare flops free"
+  if {[llength $faults]} {
+    foreach fault [lrange $faults 0 9] {
+      puts "metal eco: $fault"
+    }
+    fail "[llength $faults] dont_touch marks of $saved_db differ, see $report"
+  }
+  exit
+}
+
 # Read the kit's LEF and the layout as DEF
 # The held wires are made special below, which works on a design read from DEF.
 read_lef [file join $platform lef asap7_tech_1x_201209.lef]
@@ -21,10 +144,6 @@ if {$step eq "route"} {
 set_thread_count $::env(THREADS)
 set block [ord::get_db_block]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-
-proc fail {message} {
-  error "metal eco: $message"
-}
 
 # Count the router's markers in a report
 proc violation_count {file} {
@@ -43,6 +162,36 @@ proc violation_count {file} {
 # Check the whole layout and save it
 # Every wire is checked, held or new, because the new wires were routed against copies of the held ones.
 if {$step eq "save"} {
+
+  # Keep the spare gates, their ties and tie nets out of repair, as placement does
+  # The spare flops stay free, because a protected flop stops the clock tree builder.
+  set kept 0
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && ![string match SDF* [[$inst getMaster] getName]]} {
+      set_dont_touch [$inst getName]
+      incr kept
+    }
+  }
+  set tie_nets 0
+  foreach net [$block getNets] {
+    if {[string match spare_*_tie_net [$net getName]]} {
+      set_dont_touch [$net getName]
+      incr tie_nets
+    }
+  }
+
+  # Set the base's other marks, such as those of the clock gates and the memory read buffers
+  set marks [read_marks $::env(BASE_MARKS)]
+  foreach mark $marks {
+    lassign $mark kind name
+    set object [expr {$kind eq "instance" ? [$block findInst $name] : [$block findNet $name]}]
+    if {$object eq "NULL"} {
+      fail "the base protects the $kind $name, which the change removed"
+    }
+    $object setDoNotTouch 1
+  }
+  puts "metal eco: $kept spare gates and ties and $tie_nets tie nets kept from repair, [llength $marks] marks of the base set"
+
   set report [file join $results final_drc.rpt]
   drt::check_drc -output_file $report
   set count [violation_count $report]
@@ -310,20 +459,51 @@ foreach name [lsort [dict keys $changed]] {
 set routed [lsort [lmap name [dict keys $changed] {expr {$name in $removed ? [continue] : $name}}]]
 puts "metal eco: [dict size $used] spares used, [llength $routed] nets to route, [llength $new_nets] new, [llength $removed] removed"
 
-# Length in microns and via count of a net's wire
+# Length in microns, via count and metal layers of a net's wire
+# A layer counts where a segment or a via's enclosure lies on it, since either is drawn on its mask.
 proc wire_figures {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
-    return {0.00 0}
+    return {0.00 0 -}
   }
   set shape [odb::dbShape]
   set shapes [odb::dbWireShapeItr]
   set vias 0
+  set levels [dict create]
   $shapes begin $wire
   while {[$shapes next $shape]} {
-    incr vias [$shape isVia]
+    if {[$shape isVia]} {
+      incr vias
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+        dict set levels [$layer getRoutingLevel] [$layer getName]
+      }
+    } else {
+      set layer [$shape getTechLayer]
+      dict set levels [$layer getRoutingLevel] [$layer getName]
+    }
   }
-  return [list [format %.2f [expr {[$wire getLength] / 1000.0}]] $vias]
+  set layers [lmap level [lsort -integer [dict keys $levels]] {dict get $levels $level}]
+  return [list [format %.2f [expr {[$wire getLength] / 1000.0}]] $vias [join $layers ,]]
+}
+
+# Half the perimeter of the box around a net's pins, in microns
+proc pin_span {net} {
+  set xs {}
+  set ys {}
+  foreach box [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]] {
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [ord::dbu_to_microns [expr {$width + $height}]]
 }
 
 # Drop the wires of the changed nets
@@ -371,16 +551,81 @@ foreach net [$block getNets] {
 }
 puts "metal eco: $held nets held with $held_shapes shapes"
 
-# Route the changed nets
-set start [clock milliseconds]
-global_route
-set report [file join $results metal_eco_drc.rpt]
-detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer -output_drc $report -verbose 1
-set count [violation_count $report]
-puts [format "metal eco: routed in %.1f s, %d violations" [expr {([clock milliseconds] - $start) / 1000.0}] $count]
-if {$count > 0} {
-  fail "routing left $count violations, see $report"
+# Give each changed net the layers that nets of its span take on the base layout
+# Global routing counts every held shape against its track in the gcell, and among the cells the
+# held wires fill half to nine tenths of the M2 and M3 tracks and half of M4, while M6 and M7 stand
+# nearly empty. Routed on M2 to M7, nets of a few microns therefore climbed to M5, M6 and M7. On
+# route-9, 99.7% of the nets whose pins span less than 5 um and 87% of those of 5 to 10 um keep to
+# M2 to M4, and 93% of those of 10 to 15 um and 82% of 15 to 20 um to M2 to M5.
+set layer_classes [list 10.0 M4 20.0 M5 Inf $top_layer]
+set spans [dict create]
+set class_of [dict create]
+foreach name $routed {
+  set span [pin_span [$block findNet $name]]
+  dict set spans $name $span
+  foreach {limit layer} $layer_classes {
+    if {$span < $limit} {
+      dict set class_of $name $layer
+      break
+    }
+  }
 }
+
+# Route some of the changed nets up to a layer
+# The others are special meanwhile, so that the routers leave them alone and take the wires of
+# those already routed as fixed.
+proc route_nets {names top report} {
+  global block routed
+  foreach name $routed {
+    set net [$block findNet $name]
+    if {[lsearch -exact $names $name] >= 0} {
+      $net clearSpecial
+    } else {
+      $net setSpecial
+    }
+  }
+  set start [clock milliseconds]
+  set_routing_layers -signal M2-$top -clock M2-$top
+  global_route
+  detailed_route -bottom_routing_layer M2 -top_routing_layer $top -output_drc $report -verbose 1
+  foreach name $routed {
+    [$block findNet $name] clearSpecial
+  }
+  set count [violation_count $report]
+  puts [format "metal eco: %d nets routed on M2 to %s in %.1f s, %d violations" [llength $names] $top \
+    [expr {([clock milliseconds] - $start) / 1000.0}] $count]
+  return $count
+}
+
+# Route each class in turn, the shortest nets first
+# A class that the router leaves with violations is routed again with the next.
+set start [clock milliseconds]
+set layers [dict values $layer_classes]
+foreach layer $layers {
+  set names [lmap name $routed {expr {[dict get $class_of $name] eq $layer ? $name : [continue]}}]
+  if {![llength $names]} {
+    continue
+  }
+  set report [file join $results metal_eco_drc_$layer.rpt]
+  set count [route_nets $names $layer $report]
+  if {$count == 0} {
+    continue
+  }
+  if {$layer eq [lindex $layers end]} {
+    fail "routing left $count violations, see $report"
+  }
+  set next [lindex $layers [lsearch -exact $layers $layer]+1]
+  puts "metal eco: $count violations on M2 to $layer, so its [llength $names] nets take M2 to $next"
+  foreach name $names {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    dict set class_of $name $next
+  }
+}
+puts [format "metal eco: routed in %.1f s, %s" [expr {([clock milliseconds] - $start) / 1000.0}] \
+  [join [lmap layer $layers {format "%d nets on M2 to %s" [llength [lsearch -all -exact [dict values $class_of] $layer]] $layer}] ", "]]
 set antennas [check_antennas -report_file [file join $results metal_eco_antenna.rpt]]
 if {$antennas > 0} {
   fail "$antennas routed nets break the antenna rules"
@@ -430,10 +675,10 @@ proc touches {first second} {
 # Check each routed net for opens, top layer and floating pieces
 # Pins, vias and wire segments are joined where their shapes touch on one layer, and every pin and
 # every piece of wire must end in one group.
-set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
 set summary {}
 foreach name $routed {
   set net [$block findNet $name]
+  set top_level [[[ord::get_db_tech] findLayer [dict get $class_of $name]] getRoutingLevel]
   set parts {}
   set pins 0
   foreach iterm [$net getITerms] {
@@ -498,7 +743,8 @@ foreach name $routed {
   if {[llength $open]} {
     fail "net $name is open: [llength $open] of its [llength $parts] pins and wire pieces are not joined to its first pin"
   }
-  lappend summary [list $name $pins {*}[dict get $base_figures $name] {*}[wire_figures $net]]
+  lappend summary [list $name $pins [dict get $spans $name] [dict get $class_of $name] {*}[dict get $base_figures $name] \
+    {*}[wire_figures $net]]
 }
 
 # Write the design with the held nets as special wiring
@@ -514,9 +760,11 @@ dict for {name entry} $used {
   puts $handle "spare\t$name\t[lindex $entry 1]"
 }
 foreach entry $summary {
-  lassign $entry name pins base_length base_vias length vias
+  lassign $entry name pins span top base_length base_vias base_layers length vias layers
   set kind [expr {$name in $new_nets ? "new" : "changed"}]
-  puts $handle "$kind\t$name\t$pins pins, $base_length um and $base_vias vias before, $length um and $vias vias after"
+  puts $handle [format "%s\t%s\t%d pins over %.1f um, routed on M2 to %s; before %s um, %d vias, layers %s;\
+    after %s um, %d vias, layers %s" $kind $name $pins $span $top $base_length $base_vias $base_layers \
+    $length $vias $layers]
 }
 foreach name $removed {
   puts $handle "removed\t$name\t-"
@@ -530,8 +778,9 @@ foreach name $routed {
   }
 }
 close $handle
-puts [format "metal eco: %-40s %4s %21s %21s" net pins "before (um, vias)" "after (um, vias)"]
+puts [format "metal eco: %-32s %4s %6s %4s   %8s %5s %-18s %8s %5s %-18s" net pins span top \
+  before vias layers after vias layers]
 foreach entry $summary {
-  puts [format "metal eco: %-40s %4d %12.2f %8d %12.2f %8d" {*}$entry]
+  puts [format "metal eco: %-32s %4d %6.1f %4s   %8.2f %5d %-18s %8.2f %5d %-18s" {*}$entry]
 }
 puts "metal eco: wrote metal_eco_routed.def and $list"

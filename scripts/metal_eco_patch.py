@@ -293,6 +293,113 @@ def compare(arguments):
     print("metal eco: PASS, only the routed nets differ from the base", flush=True)
 
 
+CORNERS = (("slow", "setup"), ("slow", "hold"), ("fast", "setup"), ("fast", "hold"))
+CORNER_NAMES = {"slow": "SS", "fast": "FF"}
+# A net that carries a constant or drives nothing has no path
+UNTIMED_KINDS = ("constant", "unloaded")
+
+
+def read_figures(path):
+    """Read a timing figures file into rows keyed by kind, name, corner and check."""
+    rows = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 6:
+                fail(f"{path}: cannot read line {line.strip()}")
+            kind, name, corner, check, slack, detail = fields
+            rows[(kind, name, corner, check)] = (slack, detail)
+    return rows
+
+
+def timing(arguments):
+    """Judge the timing figures of each grade and parasitics, and print them as tables."""
+    changes = read_changes(arguments.changes)
+    nets = changes["changed"] + changes["new"]
+    faults = []
+    report = []
+    for path in arguments.figures:
+        match = re.search(r"metal_eco_timing_(\w+?)_(\d+)\.tsv$", path)
+        if not match:
+            fail(f"{path} is not named metal_eco_timing_LABEL_PERIOD.tsv")
+        label, period = match.groups()
+        path_report = re.sub(r"\.tsv$", ".rpt", path)
+        try:
+            rows = read_figures(path)
+        except FileNotFoundError:
+            faults.append(f"{path} is missing")
+            continue
+        try:
+            with open(path_report) as handle:
+                if "== design" not in handle.read():
+                    faults.append(f"{path_report} has no path of the whole design")
+        except FileNotFoundError:
+            faults.append(f"{path_report} is missing")
+
+        # Slack of each routed net, of the registers on each rerouted clock net and of the design
+        lines = [f"{period} ps on {label} parasitics: slack in ps",
+                 f"  {'net':<40} {'kind':<8} " + " ".join(f"{CORNER_NAMES[c] + ' ' + k:>9}" for c, k in CORNERS)]
+        entries = [(name, "net") for name in nets if name not in changes["clock_net"]]
+        entries += [(name, kind) for name in changes["clock_net"] for kind in ("launch", "capture")]
+        entries.append(("-", "design"))
+        for name, kind in entries:
+            untimed = [other for other in UNTIMED_KINDS if (other, name, "-", "-") in rows]
+            if kind == "net" and untimed:
+                lines.append(f"  {name:<40} {untimed[0]:<8} {rows[(untimed[0], name, '-', '-')][1]}")
+                continue
+            cells = []
+            for corner, check in CORNERS:
+                row = rows.get((kind, name, corner, check))
+                where = f"{name} ({kind}) {check} at {CORNER_NAMES[corner]}, {period} ps on {label} parasitics"
+                if row is None:
+                    faults.append(f"no figure for {where}")
+                    cells.append("missing")
+                elif row[0] == "-":
+                    faults.append(f"no timed path for {where}")
+                    cells.append("no path")
+                else:
+                    cells.append(row[0])
+                    if float(row[0]) < 0:
+                        faults.append(f"negative slack {row[0]} ps for {where}: {row[1]}")
+            lines.append(f"  {name:<40} {kind:<8} " + " ".join(f"{cell:>9}" for cell in cells))
+        limits = [f"{slack} {detail}" for (kind, _, _, _), (slack, detail) in rows.items() if kind == "limits"]
+        lines.append("  limits: " + ", ".join(limits))
+        report.extend(lines)
+
+    with open(arguments.report, "w") as handle:
+        handle.write("# Timing of the metal-only change, written by scripts/metal_eco_patch.py\n")
+        handle.writelines(f"{line}\n" for line in report)
+        handle.writelines(f"FAIL: {line}\n" for line in faults)
+        handle.write("result: " + ("FAIL\n" if faults else "PASS\n"))
+    for line in report:
+        print(f"metal eco: {line}", flush=True)
+    if faults:
+        for line in faults[:20]:
+            print(f"metal eco: {line}", flush=True)
+        fail(f"{len(faults)} timing faults, see {arguments.report}")
+    print(f"metal eco: PASS, every path through the change meets setup and hold in {len(arguments.figures)} runs",
+          flush=True)
+
+
+def times(arguments):
+    """Print the last wall time of each step of the stage."""
+    steps = {}
+    try:
+        with open(arguments.times) as handle:
+            for line in handle:
+                step, seconds = line.rstrip("\n").split("\t")
+                steps[step] = float(seconds)
+    except FileNotFoundError:
+        fail(f"no time table at {arguments.times}")
+    print(f"metal eco: {'step':<24} {'wall time':>10}", flush=True)
+    for step, seconds in steps.items():
+        print(f"metal eco: {step:<24} {int(seconds // 60):>6}m {seconds % 60:04.1f}s", flush=True)
+    total = sum(steps.values())
+    print(f"metal eco: {'total':<24} {int(total // 60):>6}m {total % 60:04.1f}s", flush=True)
+
+
 def mutate(arguments):
     """Write a bad copy of a DEF, with one cell moved or one held net's wire moved, for the self-test."""
     done = False
@@ -338,8 +445,14 @@ def main():
     command.add_argument("--kind", choices=["cell", "wire"], required=True)
     command.add_argument("--in", dest="input", required=True)
     command.add_argument("--out", required=True)
+    command = commands.add_parser("timing", help="judge and tabulate the timing figures of the change")
+    command.add_argument("--changes", required=True)
+    command.add_argument("--figures", action="append", required=True)
+    command.add_argument("--report", required=True)
+    command = commands.add_parser("times", help="print the wall time of each step")
+    command.add_argument("--times", required=True)
     arguments = parser.parse_args()
-    {"splice": splice, "compare": compare, "mutate": mutate}[arguments.command](arguments)
+    {"splice": splice, "compare": compare, "mutate": mutate, "timing": timing, "times": times}[arguments.command](arguments)
 
 
 if __name__ == "__main__":

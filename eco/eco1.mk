@@ -7,7 +7,7 @@ ECO1_SOURCE_PATCHES := $(wildcard eco/eco1/rtl.patch eco/eco1/tb.patch eco/eco1/
 ECO1_NETLIST_PATCH := eco/eco1/netlist.patch
 ECO1_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/eco1/design.json"))["files"]))')
 
-.PHONY: eco1-src eco1-synth eco1-equiv-synth eco1-layout eco1-layout-check eco1-equiv-final eco1-spare-check \
+.PHONY: eco1-src eco1-synth eco1-equiv-synth eco1-layout eco1-layout-check eco1-timing eco1-equiv-final eco1-spare-check \
 	eco1-equiv-final-selftest eco1-cone-check eco1-cone-check-selftest eco1-bench eco1
 
 eco1-src: $(ECO1_SRC)/patched.txt
@@ -49,6 +49,13 @@ eco1-layout:
 eco1-layout-check:
 	$(MAKE) --no-print-directory $(ECO1_LAYOUT)/metal_eco_compare.txt $(ECO1_METAL_VARS)
 
+# Extract the ECO layout and time every path through the changed nets at both grades and corners
+# ECO1_SIGNOFF_SPEF may name sign-off's extraction of the same layout, which is then timed as well.
+ECO1_SIGNOFF_SPEF ?=
+
+eco1-timing:
+	$(MAKE) --no-print-directory metal-eco-timing $(ECO1_METAL_VARS) $(if $(ECO1_SIGNOFF_SPEF),METAL_SIGNOFF_SPEF=$(ECO1_SIGNOFF_SPEF))
+
 # Final netlist of the ECO against the patched RTL, in two decided proofs
 # The patched synthesis is proved equal to the patched RTL, and the ECO's routed netlist to that synthesis.
 # A direct proof of the routed netlist against the patched RTL ends with no answer (see tools/README.rst).
@@ -78,7 +85,7 @@ eco1-cone-check-selftest:
 	  if [ $$status -ne 1 ]; then echo "eco1-cone-check-selftest: the broken patch gave exit $$status"; exit 1; fi
 	@echo "eco1-cone-check-selftest: PASS"
 
-eco1: eco1-synth eco1-layout
+eco1: eco1-synth eco1-layout eco1-timing
 
 # Spare check on the ECO layout with the list of spares that the change uses
 ECO1_SPARE_VARS = SPARE_DEF=$(ECO1_LAYOUT)/final.def SPARE_USED=$(ECO1_LAYOUT)/metal_eco_changes.tsv

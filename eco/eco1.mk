@@ -93,6 +93,7 @@ ECO1_SPARE_VARS = SPARE_DEF=$(ECO1_LAYOUT)/final.def SPARE_USED=$(ECO1_LAYOUT)/m
 eco1-spare-check:
 	@test -s $(ECO1_LAYOUT)/metal_eco_changes.tsv || { echo "eco1: no change list in $(ECO1_LAYOUT), run make eco1-layout"; exit 1; }
 	$(MAKE) --no-print-directory spare-check $(ECO1_SPARE_VARS)
+	python3 eco/eco1/spare_reach.py --def $(ECO1_LAYOUT)/final.def --changes $(ECO1_LAYOUT)/metal_eco_changes.tsv
 
 # The patched design's benches, as sign-off runs them
 eco1-bench: eco1-src

@@ -28,5 +28,5 @@ plusargs = ["+test=closes", "+test=reset", "+test=reset +seed=2 +verilator+rand+
 [frozen]
 start = "build/sct/final.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-except = ["spare_050_flop_0"]
+except = ["spare_053_flop_1"]
 reason = "ECO 1 is made on the spare cells of route-9 in M1 to M7 and V1 to V6, so every cell, pin and the outline stay where they are. The spare flop that holds the read-to-clear mode bit is excepted, because its clock pin is a new sink of the register file's gated configuration clock, the one change to the frozen clock tree."

@@ -26,7 +26,7 @@ include flow/tree_stages.mk
 include flow/metal_eco.mk
 include eco/eco1.mk
 
-.PHONY: all ci model lint bench lock synth early-synth early signoff check_power_sources routed_signoff
+.PHONY: all ci model lint bench lock synth early-synth early signoff signoff-base eco1-release check_power_sources routed_signoff
 
 all: model lint bench synth place check_floorplan
 
@@ -85,8 +85,10 @@ routed_signoff: $(RESULTS)/final.odb
 	done; \
 	exit $$status
 
-# Whole sign-off on a layout rebuilt to GDS, then the project's own checks
+# Whole sign-off of ECO 1 on route-9 rebuilt to GDS, then the own checks on the ECO's layout
 # Every own check runs even where sign-off or another check fails, and any failure fails the target.
+# The base configurations run only on request, with signoff-base, because a whole run takes about 16 GB
+# and two of them fill the machine.
 OWN_CHECKS_ALL := own-checks own-checks-selftest scan-shift scan-shift-selftest fourstate fourstate-final \
 	fourstate-final-selftest equiv-final macro-clock macro-clock-selftest macro-clock-bench-selftest \
 	output-depth-selftest spare-check spare-check-selftest floorplan-check-selftest
@@ -94,23 +96,62 @@ OWN_CHECKS_ALL := own-checks own-checks-selftest scan-shift scan-shift-selftest 
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 7
 SIGNOFF_CONFIGS := sct sct_1500
+SIGNOFF_ECO1_CONFIGS := sct_eco1 sct_eco1_1500
+
+# SHA-256 of ECO 1's GDS as released, checked whenever it is set
+ECO1_GDS_SHA256 := 87e544a85455d0174a8a4795d5dee0886f886e984c0b767f2d77ff894a1e5c5d
+
+# ECO 1 made in turn on the rebuilt route-9, and its GDS held to the recorded hash
+# The metal-only stage takes no prerequisite on its base, so an ECO layout older than route-9 is deleted here.
+eco1-release: $(RESULTS)/final.gds $(RESULTS)/final.png check_power_sources
+	@if [ $(ECO1_LAYOUT)/metal_eco_changes.tsv -ot $(ECO1_BASE)/final.gds ]; then \
+	  echo "signoff: $(ECO1_LAYOUT) is older than route-9 and is made again"; rm -rf $(ECO1_LAYOUT); \
+	fi
+	$(MAKE) --no-print-directory eco1-src
+	$(MAKE) --no-print-directory eco1-synth
+	$(MAKE) --no-print-directory eco1-layout
+	$(MAKE) --no-print-directory eco1-timing
+	@hash=$$(sha256sum $(ECO1_LAYOUT)/final.gds | cut -d" " -f1); \
+	echo "signoff: $(ECO1_LAYOUT)/final.gds SHA-256 $$hash"; \
+	if [ -n "$(ECO1_GDS_SHA256)" ] && [ "$$hash" != "$(ECO1_GDS_SHA256)" ]; then \
+	  echo "signoff: ECO 1's GDS differs from the recorded $(ECO1_GDS_SHA256)"; exit 1; \
+	fi
+
+signoff: eco1-release
+signoff: SIGNOFF_RUN_CONFIGS = $(SIGNOFF_ECO1_CONFIGS)
+signoff: SIGNOFF_RUN_CHECKS = eco1-own-checks
+
+# Route-9 alone, with its own checks
+signoff-base: $(RESULTS)/final.gds $(RESULTS)/final.png check_power_sources
+signoff-base: SIGNOFF_RUN_CONFIGS = $(SIGNOFF_CONFIGS)
+signoff-base: SIGNOFF_RUN_CHECKS = $(OWN_CHECKS_ALL)
 
 # Both grades are judged side by side, each in its own folder, and their logs follow in turn.
-signoff: $(RESULTS)/final.gds $(RESULTS)/final.png check_power_sources
+# Sign-off, the own checks and the verdict stand on recipe lines of their own, because a line that
+# calls make runs even under make -n.
+signoff signoff-base:
 	@mkdir -p build/signoff
-	@status=0; \
-	for name in $(SIGNOFF_CONFIGS); do \
+	@rm -f $(foreach name,$(SIGNOFF_RUN_CONFIGS),build/signoff/$(name).rc) build/signoff/$@_checks.rc
+	@for name in $(SIGNOFF_RUN_CONFIGS); do \
 	  ( signoff run signoff/$$name.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff/$$name.log 2>&1; \
 	    echo $$? > build/signoff/$$name.rc ) & \
 	done; \
 	wait; \
-	for name in $(SIGNOFF_CONFIGS); do \
+	for name in $(SIGNOFF_RUN_CONFIGS); do \
 	  echo "signoff: signoff/$$name.toml"; \
 	  cat build/signoff/$$name.log; \
-	  test "$$(cat build/signoff/$$name.rc 2>/dev/null)" = 0 || { echo "signoff: signoff/$$name.toml FAILED"; status=1; }; \
-	done; \
-	for target in $(OWN_CHECKS_ALL); do \
+	  test "$$(cat build/signoff/$$name.rc 2>/dev/null)" = 0 || echo "signoff: signoff/$$name.toml FAILED"; \
+	done
+	@mkdir -p build/signoff; \
+	status=0; \
+	for target in $(SIGNOFF_RUN_CHECKS); do \
 	  echo "signoff: own check $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: own check $$target FAILED"; status=1; }; \
 	done; \
+	echo $$status > build/signoff/$@_checks.rc
+	@status=0; \
+	for name in $(SIGNOFF_RUN_CONFIGS); do \
+	  test "$$(cat build/signoff/$$name.rc 2>/dev/null)" = 0 || { echo "signoff: signoff/$$name.toml FAILED"; status=1; }; \
+	done; \
+	test "$$(cat build/signoff/$@_checks.rc 2>/dev/null)" = 0 || { echo "signoff: own checks FAILED"; status=1; }; \
 	exit $$status

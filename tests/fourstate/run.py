@@ -15,7 +15,7 @@ sys.path.insert(0, str(ROOT / "scripts"))
 import scan_shift  # noqa: E402
 
 BENCH = ROOT / "tests" / "fourstate" / "sct_fourstate_tb.sv"
-PACKAGE = ROOT / "rtl" / "sct_pkg.sv"
+PACKAGE_NAME = "sct_pkg.sv"
 ERRORS_SHOWN = 20
 CELL_LIBRARY = "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 
@@ -25,8 +25,14 @@ def fail(message):
     sys.exit(1)
 
 
-def source_files():
-    design = json.loads((ROOT / "design.json").read_text())
+def read_design(path):
+    try:
+        return json.loads((ROOT / path).read_text())
+    except (OSError, ValueError) as error:
+        fail(f"design description {path} not read: {error}")
+
+
+def source_files(design):
     files = [ROOT / name for name in design["files"]]
 
     # Take each macro's model from the testbench folder
@@ -62,7 +68,15 @@ def write_unreset_netlist(netlist_path, name, path):
     print(f"fourstate: {name} never asserts its reset in {path}", flush=True)
 
 
-def netlist_files(netlist_path, work):
+# Take the package that the design's RTL list names, for the bench's constants
+def package_file(design):
+    packages = [ROOT / name for name in design["files"] if Path(name).name == PACKAGE_NAME]
+    if len(packages) != 1:
+        fail(f"the design lists {len(packages)} files named {PACKAGE_NAME}, expected one")
+    return packages[0]
+
+
+def netlist_files(netlist_path, work, design):
     flow_home = os.environ.get("FLOW_HOME")
     if not flow_home:
         fail("FLOW_HOME is not set, so the kit's cell models cannot be found")
@@ -78,7 +92,7 @@ def netlist_files(netlist_path, work):
     except scan_shift.CheckFailed as error:
         fail(str(error))
 
-    files = [PACKAGE] + model_paths + [wrappers, scan_shift.MACRO_MODEL, netlist_path, BENCH]
+    files = [package_file(design)] + model_paths + [wrappers, scan_shift.MACRO_MODEL, netlist_path, BENCH]
     missing = [str(path) for path in files if not path.is_file()]
     if missing:
         fail("missing source " + ", ".join(missing))
@@ -89,6 +103,7 @@ def main():
     parser = argparse.ArgumentParser(description="Run the four-state check after reset.")
     parser.add_argument("--simulator", required=True, help="simulator command, sources are appended")
     parser.add_argument("--work", default="build/fourstate", help="folder for the log")
+    parser.add_argument("--design", default="design.json", help="design description that lists the RTL and macros")
     parser.add_argument("--netlist", help="run on this netlist with the kit's cell models instead of the RTL")
     parser.add_argument("--unreset", help="self-test: keep this reset copy flop of the netlist from asserting and expect a failure")
     arguments = parser.parse_args()
@@ -96,6 +111,7 @@ def main():
     work = (ROOT / arguments.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     log_path = work / "fourstate.log"
+    design = read_design(arguments.design)
 
     # Collect sources
     if arguments.netlist:
@@ -107,11 +123,11 @@ def main():
             write_unreset_netlist(netlist_path, arguments.unreset, unreset_path)
             netlist_path = unreset_path
         print(f"fourstate: netlist {netlist_path}", flush=True)
-        files = netlist_files(netlist_path, work)
+        files = netlist_files(netlist_path, work, design)
     elif arguments.unreset:
         fail("--unreset needs --netlist")
     else:
-        files = source_files()
+        files = source_files(design)
     print(f"fourstate: {len(files)} source files", flush=True)
 
     # Run the simulator and keep its log

@@ -38,19 +38,26 @@ def main():
     parser = argparse.ArgumentParser(description="Count the replay buffer macros' clock edges on the workload run.")
     parser.add_argument("--work", default="build/macro_clock")
     parser.add_argument("--jobs", default="4")
+    parser.add_argument("--design", default="design.json", help="design description that lists the RTL and the bench")
     parser.add_argument("--stuck-open", action="store_true", help="hold the gate of macro 3 open in a copy of the RTL")
     arguments = parser.parse_args()
 
     work = (ROOT / arguments.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
-    design = json.loads((ROOT / "design.json").read_text())
+    try:
+        design = json.loads((ROOT / arguments.design).read_text())
+    except (OSError, ValueError) as error:
+        stop(f"design description {arguments.design} not read: {error}")
     rtl = [ROOT / name for name in design["files"]]
     bench = design["bench"]
     plusargs = next(run for run in bench["plusargs"] if run.split()[0] == "+test=workload").split()
 
     # Break the copy of the buffer for the self-test
     if arguments.stuck_open:
-        source = ROOT / "rtl" / "sct_buffer.sv"
+        sources = [path for path in rtl if path.name == "sct_buffer.sv"]
+        if len(sources) != 1:
+            stop(f"{arguments.design} lists {len(sources)} files named sct_buffer.sv, expected one")
+        source = sources[0]
         text = source.read_text()
         if text.count(STUCK[0]) != 1:
             stop(f"{source.name} no longer holds the macro enable line that the self-test changes")

@@ -97,14 +97,14 @@ def stop(message):
     sys.exit(CANNOT_RUN)
 
 
-def bench_runs():
-    for extra in extra_benches():
+def bench_runs(config):
+    for extra in extra_benches(ROOT / config):
         if extra["top"] == TOP:
             return extra["files"], extra["plusargs"]
-    stop(f"signoff/sct.toml and its included files have no extra bench with top {TOP}")
+    stop(f"{config} and its included files have no extra bench with top {TOP}")
 
 
-def copy_rtl(folder, rtl):
+def copy_rtl(folder, rtl, design):
     folder.mkdir(parents=True, exist_ok=True)
     package = folder / "selftest_fault.sv"
     package.write_text(FAULT_PACKAGE)
@@ -120,7 +120,7 @@ def copy_rtl(folder, rtl):
         copied.append(target)
     missing = set(EDITS) - {path.name for path in rtl}
     if missing:
-        stop(f"design.json lists none of {sorted(missing)}")
+        stop(f"{design} lists none of {sorted(missing)}")
     return [package] + copied
 
 
@@ -201,12 +201,11 @@ def expect_fail(binary, runs, folder, label, extra, chain=None, slot=None):
     return caught
 
 
-def rtl_selftest(work, jobs):
-    design = json.loads((ROOT / "design.json").read_text())
-    rtl = [ROOT / name for name in design["files"]]
-    files, runs = bench_runs()
+def rtl_selftest(work, jobs, design, config):
+    rtl = [ROOT / name for name in json.loads((ROOT / design).read_text())["files"]]
+    files, runs = bench_runs(config)
     folder = work / "rtl"
-    sources = copy_rtl(folder / "copy", rtl)
+    sources = copy_rtl(folder / "copy", rtl, design)
     command = VERILATOR + ["--Mdir", str(folder / "obj"), "--top-module", TOP]
     command += [str(ROOT / name) for name in CELL_MODELS] + [str(path) for path in sources]
     command += [str(ROOT / name) for name in files]
@@ -221,8 +220,8 @@ def rtl_selftest(work, jobs):
     return good, caught
 
 
-def netlist_selftest(work, jobs, mutants):
-    files, runs = bench_runs()
+def netlist_selftest(work, jobs, mutants, config):
+    files, runs = bench_runs(config)
     folder = work / "netlist"
     folder.mkdir(parents=True, exist_ok=True)
 
@@ -272,6 +271,8 @@ def main():
     parser = argparse.ArgumentParser(description="Run the macro clock testbench on the RTL and on broken copies.")
     parser.add_argument("--work", default="build/macro_clock_bench")
     parser.add_argument("--jobs", default="4")
+    parser.add_argument("--design", default="design.json", help="design description that lists the RTL")
+    parser.add_argument("--config", default="signoff/sct.toml", help="sign-off configuration that holds the bench")
     parser.add_argument("--netlist", help="a sign-off mutants folder, whose mutated netlist is run as well")
     parser.add_argument("--netlist-only", action="store_true", help="skip the RTL copy")
     arguments = parser.parse_args()
@@ -281,13 +282,14 @@ def main():
     good = True
     caught = True
     if not arguments.netlist_only:
-        rtl_good, rtl_caught = rtl_selftest(work, arguments.jobs)
+        rtl_good, rtl_caught = rtl_selftest(work, arguments.jobs, arguments.design, arguments.config)
         good &= rtl_good
         caught &= rtl_caught
     elif not arguments.netlist:
         stop("--netlist-only needs --netlist")
     if arguments.netlist:
-        netlist_good, netlist_caught = netlist_selftest(work, arguments.jobs, (ROOT / arguments.netlist).resolve())
+        netlist_good, netlist_caught = netlist_selftest(work, arguments.jobs, (ROOT / arguments.netlist).resolve(),
+                                                        arguments.config)
         good &= netlist_good
         caught &= netlist_caught
 

@@ -46,7 +46,7 @@ metal-eco-times:
 # The base files are checked here and are no prerequisites, so that make never rebuilds a released layout.
 $(METAL_RESULTS)/metal_eco_changes.tsv $(METAL_RESULTS)/metal_eco_routed.def &: flow/metal_eco.tcl $(PATCH)
 	@test -n "$(PATCH)" || { echo "metal-eco: PATCH must name a patch file"; exit 1; }
-	@for file in final.def final.gds final.odb; do \
+	@for file in final.def final.odb; do \
 	  test -s $(BASE)/$$file || { echo "metal-eco: the base $(BASE) has no $$file"; exit 1; }; done
 	@test "$(realpath $(METAL_RESULTS))" != "$(realpath $(BASE))" || { echo "metal-eco: METAL_RESULTS must not be the base folder"; exit 1; }
 	@mkdir -p $(METAL_RESULTS)
@@ -95,6 +95,7 @@ $(METAL_RESULTS)/final.gds: scripts/def2gds.py $(METAL_RESULTS)/final.odb
 
 # Every layer but M1 to M7 and V1 to V6 against the base
 $(METAL_RESULTS)/base_layers.txt: $(METAL_RESULTS)/final.gds scripts/base_layers.py
+	@test -s $(BASE)/final.gds || { echo "metal-eco: the base $(BASE) has no final.gds"; exit 1; }
 	$(metal_eco_start); $(METAL_LAYERS_TOOL) compare --base $(BASE)/final.gds --patched $< --tech $(METAL_TECH) \
 	  --report $@.part && $(call metal_eco_took,base layers)
 	mv $@.part $@

@@ -126,9 +126,11 @@ signoff-base: $(RESULTS)/final.gds $(RESULTS)/final.png check_power_sources
 signoff-base: SIGNOFF_RUN_CONFIGS = $(SIGNOFF_CONFIGS)
 signoff-base: SIGNOFF_RUN_CHECKS = $(OWN_CHECKS_ALL)
 
-# Both grades are judged side by side, each in its own folder, and their logs follow in turn.
-# Sign-off, the own checks and the verdict stand on recipe lines of their own, because a line that
-# calls make runs even under make -n.
+# Both grades are judged side by side, each in its own folder, with the own checks beside them, and their
+# logs follow in turn. The own checks call make through a name other than MAKE, so that make -n prints
+# this line instead of running it.
+SIGNOFF_CHECKS_MAKE = $(MAKE) --no-print-directory
+
 signoff signoff-base:
 	@mkdir -p build/signoff
 	@rm -f $(foreach name,$(SIGNOFF_RUN_CONFIGS),build/signoff/$(name).rc) build/signoff/$@_checks.rc
@@ -136,19 +138,18 @@ signoff signoff-base:
 	  ( signoff run signoff/$$name.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff/$$name.log 2>&1; \
 	    echo $$? > build/signoff/$$name.rc ) & \
 	done; \
+	( status=0; \
+	  for target in $(SIGNOFF_RUN_CHECKS); do \
+	    echo "signoff: own check $$target"; \
+	    $(SIGNOFF_CHECKS_MAKE) $$target || { echo "signoff: own check $$target FAILED"; status=1; }; \
+	  done; \
+	  echo $$status > build/signoff/$@_checks.rc ) > build/signoff/$@_checks.log 2>&1 & \
 	wait; \
 	for name in $(SIGNOFF_RUN_CONFIGS); do \
 	  echo "signoff: signoff/$$name.toml"; \
 	  cat build/signoff/$$name.log; \
-	  test "$$(cat build/signoff/$$name.rc 2>/dev/null)" = 0 || echo "signoff: signoff/$$name.toml FAILED"; \
-	done
-	@mkdir -p build/signoff; \
-	status=0; \
-	for target in $(SIGNOFF_RUN_CHECKS); do \
-	  echo "signoff: own check $$target"; \
-	  $(MAKE) --no-print-directory $$target || { echo "signoff: own check $$target FAILED"; status=1; }; \
 	done; \
-	echo $$status > build/signoff/$@_checks.rc
+	cat build/signoff/$@_checks.log
 	@status=0; \
 	for name in $(SIGNOFF_RUN_CONFIGS); do \
 	  test "$$(cat build/signoff/$$name.rc 2>/dev/null)" = 0 || { echo "signoff: signoff/$$name.toml FAILED"; status=1; }; \

@@ -12,7 +12,8 @@ The review of release 1.2 for the 1.50 GHz grade gave G1 to G6, and O1 to O4
 are the points that the records of release 1.2 left open; release 1.3 covers
 them. The review of release 1.3 for the spare cells gave its own cases S1 to
 S5 (not those of the first review), and T1 to T4 are the open points of
-release 1.3 that release 1.4 takes up.
+release 1.3 that release 1.4 takes up. The review of the first plan of ECO 1,
+the metal-only change of release 1.5, gave E1 to E8.
 
 The last column names the test or run that covers each case. Bench runs are
 named by their plusargs (``test=workload``), and the reset bench by its top
@@ -282,3 +283,47 @@ T4    The insertion delay (301.5 ps at SS) was     minor    Counted level by lev
                                                             the decision inputs, so the tree is
                                                             unchanged
 ===== ============================================ ======== ======================================== =====================================
+
+Review of the first plan of ECO 1 (release 1.5)
+-----------------------------------------------
+
+===== ============================================ ======== ======================================== =====================================
+Case  Failing case                                 Severity Fix                                      Covered by
+===== ============================================ ======== ======================================== =====================================
+E1    Keeping only the events that meet a          serious  Read-to-clear (``CONTROL`` bit 4), in    ``test=read_clear``: fails on release
+      ``CLEAR`` moves the clear by a cycle, which           which a read returns a register's        1.4's RTL (ID read, then the first
+      the ports cannot see, and software still              counters and leaves each with its        sum), passes on ECO 1's RTL and both
+      loses about 80 decisions between a read and           cycle's events; ``ID`` bits 15:8 read    netlists at both grades (``eco-1``,
+      a ``CLEAR``                                           the metal revision                       ``signoff-13``, ``signoff-14``)
+E2    A test of the exact clear cycle cannot be    serious  The sum of all reads is compared with    ``test=read_clear``, the 12th run of
+      written: the benches may not look inside,             the events caused at the ports, at quiet the ECO's design description, on the
+      and the access's core cycle moves with the            points, in one run                       RTL and both netlists at both grades
+      period                                                                                         (``signoff-13``, ``signoff-14``)
+E3    The own equivalence would prove the ECO      serious  The rule takes its RTL list and hints as ``make eco1-equiv-final``: the direct
+      against the released RTL, and its proof               variables. The direct proof against the  proof ended with no answer three times
+      ended undecided                                       patched RTL still ended undecided, so    (817 to 875 s); the chain is decided
+                                                            the ECO's netlist is proved against the  (43 s and 25 s, ``eco-1``)
+                                                            patched synthesis, and that against the
+                                                            patched RTL
+E4    Synthesizing the patched RTL would overwrite serious  Synthesis takes its result folder, RTL   the release run rebuilding route-9
+      route-9's netlist and re-place the base               list, report folder and design           byte for byte before ECO 1
+                                                            description as variables; ECO 1          (``release-6``); ``make -n`` of the
+                                                            synthesizes into ``build/eco1/synth``    default targets unchanged
+E5    The ECO's configurations could not include   serious  ``signoff/sct.common.toml`` holds the    ``--only lock,design`` of both base
+      the shared settings, which fixed the files            shared settings, and each layout has a   configurations before and after (same
+                                                            file of files and benches                report and hashes); the ECO whole
+                                                                                                     runs (``signoff-13``, ``signoff-14``)
+E6    A term on another unit's reset copy fails a  minor    Every term takes the register file's     ``make eco1-cone-check`` (463
+      register-by-register proof                            reset copy, strobes and events; a        registers, saturated counters and the
+                                                            cleared counter takes its cycle's events reset among the states), sign-off's
+                                                            whatever its count                       equiv check (``signoff-13``)
+E7    Four whole runs at once do not fit the       minor    ``make signoff`` runs the two ECO        ``release-6``; CI (``ci-6``)
+      machine's memory                                      configurations side by side, the base
+                                                            ones only as ``make signoff-base``; CI
+                                                            benches the patched design too
+E8    An event tapped at its driver would reroute  minor    New loads join branches local to the     the change list of ``eco-1`` (71 nets);
+      a branch to other units                               register file; the update strobe has no  ``update0`` on ``net13608``, which also
+                                                            such branch, so ``net13608``, the branch feeds the replay controller, timed
+                                                            that reaches the update counter, is used with every changed net
+===== ============================================ ======== ======================================== =====================================
+

@@ -11,15 +11,17 @@ the top. The ports and registers themselves are specified in the Interface
 specification.
 
 Each figure names the run that measured it, with the run names of the Runs
-document. The delivered layout is ``route-9``, which was closed at 666 ps. Its
-one netlist and one GDS are signed off at both grades, as speed bins of one
+document. The layout of release 1.4 is ``route-9``, which was closed at 666 ps.
+Its one netlist and one GDS are signed off at both grades, as speed bins of one
 part. The 1.40 GHz grade (``core_clk`` period 714 ps) was signed off in
 ``signoff-11`` and the 1.50 GHz grade (666 ps) in ``signoff-12``. Both are
 whole sign-off runs on ``route-9`` and both ended in SIGNOFF PASS. The other
 figures come from the flow's own measurements of ``route-9``. Where a figure
 depends on the grade, both values are given. The hand-off views serve both
 grades, except the function-mode constraints and the arcs tables, which exist
-once per grade.
+once per grade. Release 1.5 is ``route-9`` changed in its metal layers alone by
+ECO 1 (see `ECO 1 (release 1.5)`_). The figures of the other sections are
+``route-9``'s.
 
 Outline and pins
 ----------------
@@ -436,6 +438,73 @@ to a leaf of the clock tree, which that change must list as an exception to
 the frozen tree. A spare used by a change is no longer counted as free by
 the spare check, which must then set that change's spares aside.
 
+ECO 1 (release 1.5)
+-------------------
+
+ECO 1 makes the block's counters clear on read. It is made on the spare cells
+of ``route-9`` in the metal layers alone (``eco-1``). Software sees the
+following (Interface specification, Registers and Conflicts):
+
+* ``CONTROL`` bit 4 (reset 0) selects read-to-clear. With it set, a read of
+  ``UPDATE_COUNT``, ``REPLAY_COUNT`` or ``EVENT_COUNT`` returns the register's
+  two counters and clears them. The reads of a counter then add up to its
+  events unless it saturates between two reads, so software that keeps totals
+  adds up the reads. With bit 4 at 0 the counters behave as in release 1.4.
+* A counter that is cleared, by a read or by ``CLEAR``, starts again from the
+  events of the clearing cycle, which the next read returns. Release 1.4 loses
+  the events of a ``CLEAR``'s cycle.
+* ``ID`` bits 15:8 read the metal revision, 0x01 (0x00 up to release 1.4), so
+  ``ID`` reads 0x5C70_0101. Read it to tell the two layouts apart before you
+  set bit 4.
+
+Only M1 to M7 and V1 to V6 changed. Every other layer of the GDS is identical
+to that of ``route-9`` (0 differences on 18 base layers), so the base masks of
+release 1.4 are reused. The cells and their places, the pins, the outline, the
+power grid and the scan chains are those of ``route-9``, so the abstract's
+footprint and pins and the port budgets above still hold. The clock tree gains
+one sink. The flip-flop that holds bit 4 is a spare, clocked from a leaf of the
+register file's gated clock, and 195 spare flip-flops stay unclocked.
+
+The netlist (``74cadf78b684...``), the parasitics and the timing views are new.
+``make eco1-views`` writes them for ECO 1's layout against the timing folders
+of both grades' whole sign-off runs, and ``make eco1-check-views`` reads them
+back. Both hold the layout's files, which the flow's rules would otherwise
+rebuild from synthesis.
+
+ECO 1 uses 28 of the 2,058 spares, 27 gates and one flip-flop, from modules
+046, 049, 050, 053, 054 and 057 next to the register file. Module 050, on the
+counters' clear tree, gave 11 of its 21 spares and module 053 gave 7. The other
+2,030 stay free for later changes, 1,148 of them (1,037 gates and 111
+flip-flops) in the 56 modules of the east column. The list of used spares is
+``build/eco1/layout/metal_eco_changes.tsv``, and the spare check judges the
+listed spares as design cells.
+
+The change was timed through every changed net at both grades and corners
+(``eco-1``). The thinnest changed path, from a dropped-decision strobe to
+``decision_drop_count[1]``, keeps 56.45 ps of setup at SS at 1.40 GHz and
+8.45 ps at 1.50 GHz. The design's worst paths are still those of ``route-9``,
+with the same slack: 53.21 ps (1.40 GHz) and 5.31 ps (1.50 GHz) of setup at SS
+and 3.02 ps of hold at FF. No hold cell was added. The whole sign-off runs of
+release 1.5 are ``signoff-13`` (1.40 GHz) and ``signoff-14`` (1.50 GHz).
+
+You rebuild release 1.5 on top of ``route-9``, which stays in ``build/sct``
+(``make build/sct/final.gds`` rebuilds it). The ECO's targets write into
+``build/eco1`` alone:
+
+.. code-block:: sh
+
+   make eco1-src eco1-synth eco1-layout eco1-timing
+   make signoff
+
+``eco1-src`` patches copies of the RTL, testbenches and model, ``eco1-synth``
+synthesizes the patched RTL, ``eco1-layout`` applies the netlist patch to the
+metal layers of ``route-9`` and ``eco1-timing`` extracts the result and times
+the change. ``make signoff`` makes ``route-9`` up to its GDS, then ECO 1 on it
+in the same way, signs off both grades of ECO 1 side by side and runs the
+project's own checks on its layout. ``make signoff-base`` signs off ``route-9``
+alone. The release run ``release-6`` rebuilds release 1.5 this way from a clean
+checkout.
+
 Timing the block at the top
 ---------------------------
 
@@ -493,11 +562,11 @@ Hand-off views
 
 ``make views`` collects the hand-off views of the final layout in
 ``build/sct/views``. ``MANIFEST`` there lists each view with its run, source
-and SHA-256 checksum, and ``make check_views`` reads the views back against
-the RTL ports and the final DEF. Before you use a set of views, check that the
+and SHA-256 checksum, and ``make check_views`` reads the views back against the
+RTL ports and the final DEF. Before you use a set of views, check that the
 netlist's checksum in its ``MANIFEST`` is that of the layout you integrate
-(``route-9``: ``983e8ee503a8...``). Release 1.3 is ``route-8``
-(``ef19626160e0...``), release 1.2 is ``route-7``
+(``route-9``: ``983e8ee503a8...``, ECO 1 on ``route-9``: ``74cadf78b684...``).
+Release 1.3 is ``route-8`` (``ef19626160e0...``), release 1.2 is ``route-7``
 (``a376a69ad49a...``), release 1.1 is ``route-6`` (``835b16a3c0da...``) and
 release 1.0 is ``route-5`` (``1fff5c5386c9...``). ``make views`` compares each
 grade against its own sign-off timing folder, which ``SIGNOFF_TIMING`` names

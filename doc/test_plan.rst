@@ -226,3 +226,261 @@ on a sign-off mutant folder's netlist, with the draw's macro gate mutants.
 
 A case that fails on the design stays in the testbench and is listed, with its
 reason, among the open sign-off items (``signoff/pending``).
+
+Read-to-clear counters (ECO 1)
+------------------------------
+
+ECO 1, the change of release 1.5, adds read-to-clear for the three counter
+registers (``CONTROL`` bit 4), lets a cleared counter keep the events of its
+clearing cycle and reads the metal revision 0x01 in ``ID`` bits 15:8 (Interface
+specification, Registers and Conflicts). Its testbench change is the patch
+``eco/eco1/tb.patch`` on ``tb/sct_tb.sv`` and ``tb/sct_reset_tb.sv``.
+``make eco1-src`` applies it, with the RTL and model patches, to copies in
+``build/eco1/src``. The files in ``tb/`` stay as released, so release 1.4 is
+still verified with them. The macro clock testbench is not patched, because it
+takes the main testbench from the same folder.
+
+ECO 1's sign-off configurations run the patched copies: the main testbench's
+11 runs and ``test=read_clear`` (design description ``eco/eco1/design.json``),
+the reset testbench's 12 runs and the macro clock testbench's 4.
+``make eco1-bench`` runs the main testbench as sign-off does. To run one case,
+build from ECO 1's file list and the patched testbench (the main testbench
+needs ``-Wno-fatal``):
+
+.. code-block:: sh
+
+   make eco1-src
+   verilator --binary --timing -Wno-fatal --x-initial unique --x-assign unique \
+       --timescale 1ns/1ps --top-module sct_tb -o bench \
+       $(python3 -c "import json; print(' '.join(json.load(open('eco/eco1/design.json'))['files']))") \
+       tb/ICGx1_ASAP7_75t_R.sv models/ICGx8DC_ASAP7_75t_R.sv tb/fakeram7_256x256.sv \
+       build/eco1/src/tb/sct_ref_pkg.sv build/eco1/src/tb/sct_tb.sv
+   obj_dir/bench +test=read_clear +period_ns=0.714
+
+Read-to-clear run
+~~~~~~~~~~~~~~~~~
+
+``test=read_clear`` judges the counters at the ports alone. The core cycle in
+which a read or a ``CLEAR`` acts moves with the clock periods and the request
+synchronizer, so the testbench cannot know how the events split between two
+reads (Design review, E2). It therefore adds up the reads of each counter since
+the last reset or ``CLEAR`` and compares the sum with the events that it caused
+at the ports. Whatever cycle a read lands in, the sum must equal the events
+exactly. The testbench knows every event. Updates, replays started and
+requests dropped come from its reference. Skipped symbols are symbols whose
+decisions all carry one tone, which the reference confirms the floor skips.
+Dropped decisions are decisions sent into a full FIFO without a credit, and the
+overtaken replay is the one that the testbench stalls.
+
+Sums are compared only at quiet points, with no event on its way to a counter.
+The traffic is also quiet around the ``CLEAR`` and before the saturating read,
+because the split of events across either would otherwise be unknown. The run
+goes through these steps, on 320-sample symbols:
+
+1. After power-on, ``ID`` reads 0x5C70_0101, ``CONTROL`` 0x0000_000F (bit 4
+   resets to 0) and every counter 0. ``CONTROL`` written with 0x1F reads 0x1F,
+   and written with 0xF reads 0xF.
+2. With bit 4 at 0, 4 skips and 3 dropped decisions are caused and every
+   counter register is read twice. Both reads return the counts.
+3. ``CONTROL`` is set to 0x1F. The next read of each register returns the
+   counts and the read after it returns 0, so bit 4 acts at once.
+4. A background reader reads a random counter register every 0 to 40
+   ``cfg_clk`` cycles while the traffic brings updates, replays, a skip, a drop
+   at a full FIFO and a request dropped at ``SHIFT_LIMIT``.
+5. 400 symbols of one decision each, all skipped, come with ``UPDATE_COUNT``
+   read back to back, then 1,500 dropped decisions, one a cycle, with
+   ``EVENT_COUNT`` read back to back, so that every one of these reads meets a
+   drop. The six sums must then equal the events.
+6. With the reader paused, 2 skips and 40 drops are left unread and ``CLEAR``
+   is written. The expected counts restart from 0, and every register must
+   read 0.
+7. 3 skips are left unread with bit 4 set, and the core is reset. An
+   ``UPDATE_COUNT`` read raised while the core is in reset must wait, be
+   acknowledged after the release and return 0. The reset values follow, with
+   bit 4 at 0.
+8. With bit 4 set again, a replay is started and ready is held low inside it
+   while 65,635 decisions are dropped with no ``EVENT_COUNT`` read. The drops
+   stop 20 cycles before the read, which must return exactly 0xFFFF in bits
+   31:16, and the 100 drops beyond it are taken off the expected count. The
+   same stall overtakes the replay and laps live traffic (``STATUS`` reads
+   01).
+9. A new packet brings one more update and replay with every register read at
+   random, and the six sums are compared again.
+
+The run simulates about 69 us (96,000 core cycles at 714 ps), most of it for
+the saturation. Only one decision FIFO can be held full at a time, because the
+estimator keeps taking from the stream that it still waits for, so drops come
+at most one a cycle.
+
+The sum check catches a counter that loses the event of a clearing read only
+where events are dense. Every back-to-back read of step 5 meets a dropped
+decision, and reads meet skips often enough in practice. An update, a replay
+start, a dropped request or an overtake meets a read only by chance, because
+the cycle in which a read lands cannot be placed. A copy of the patched RTL
+that restarts the update counter at 0 instead of at its cycle's events passes
+the run. The two counters of a register share one clear, so a fault in the
+clear itself shows through the skips and drops, but a lost update, replay
+start, dropped request or overtake at a read is not caught. The netlists are
+held to the patched RTL by the equivalence proofs of ``eco-1``, so this gap
+concerns the RTL alone. Two decisions dropped in one cycle are not driven on
+purpose either, because the testbench fills one FIFO at a time.
+
+Changed expectations
+~~~~~~~~~~~~~~~~~~~~
+
+Both patched testbenches expect ``ID`` 0x5C70_0101 and a ``CONTROL`` mask of
+0x1F. In the main testbench every read of a counter register goes through one
+task. While the programmed ``CONTROL`` has bit 4 set, the task adds the reads
+up and returns the counts since the last reset or ``CLEAR``. With bit 4 at 0
+it returns the read itself, so the released runs check what they checked
+before. In the reset testbench a read of ``UPDATE_COUNT`` or ``EVENT_COUNT``
+clears that register's expected count when the expected ``CONTROL`` has bit 4
+set. Its random ``CONTROL`` writes may now set bit 4, and ``CONTROL`` is read
+before the counters, so an uncertain bit 4 is settled before a counter is
+read. Where a random write leaves bit 4 set before ``test=registers`` reaches
+its counters, the reads clear them and the ``CLEAR`` check that follows
+compares zeros.
+
+Each set of testbenches fails on the other design where ECO 1 changed the
+expectation:
+
+=========== ====================================== ========================================================
+Testbenches On release 1.4                         On ECO 1
+=========== ====================================== ========================================================
+Released    Pass.                                  Main testbench: ``test=workload`` fails on ``ID``, and
+                                                   both ``test=reset`` runs on ``ID`` and on ``CONTROL``
+                                                   reading 0x1F after a write of ones. Reset testbench:
+                                                   every run fails on ``ID``. ``test=registers``,
+                                                   ``test=traffic`` and ``test=in_reset`` also fail on
+                                                   ``CONTROL`` bit 4, and ``test=registers`` and
+                                                   ``test=in_reset`` on counters that a read cleared after
+                                                   a random ``CONTROL`` write had left bit 4 set (this
+                                                   depends on the random values). Macro clock testbench:
+                                                   both ``test=reset`` runs fail. Every other run passes.
+Patched     ``test=read_clear`` fails (below).     Every run of the three testbenches passes (28), in
+            ``test=workload``, both ``test=reset`` Verilator and in the simulator.
+            runs and every reset testbench run
+            fail only on the expectations of
+            ``ID`` and ``CONTROL``. Every other
+            run passes.
+=========== ====================================== ========================================================
+
+On release 1.4, ``test=read_clear`` fails first at the ``ID`` read after
+power-on (cycle 139, 0x5C70_0001 read against 0x5C70_0101), then on the
+read-back of ``CONTROL`` bit 4 and on the second read of step 3, which still
+finds the counts. The first sum fails at cycle 3,192 (about 2.3 us), where the
+``UPDATE_COUNT`` reads add up to more than the events. The run stops at the
+testbench's limit of 12 errors at 5.6 us.
+
+Conflict cases
+~~~~~~~~~~~~~~
+
+The table gives each case of the Interface specification (Conflicts) with the
+runs that cover it. ``test=read_clear`` runs on ECO 1 alone. The other runs
+cover both releases, the released testbenches on release 1.4 and the patched
+ones on ECO 1.
+
++-----------------------------+--------------------------------------+------------------------------------------------------+
+| Case                        | Runs                                 | Coverage                                             |
++=============================+======================================+======================================================+
+| Register write while the    | main ``test=reset``,                 | Writes to ``ID``, ``RATIO``, ``UPDATE_COUNT`` and    |
+| core updates the same       | ``sct_reset_tb`` ``test=registers``  | every other read-only register change nothing.       |
+| register                    |                                      |                                                      |
++-----------------------------+--------------------------------------+------------------------------------------------------+
+| Counter clear (``CLEAR``)   | ``test=read_clear``, in part         | The ``CLEAR`` of step 6 clears exactly the events    |
+| and event in one cycle      |                                      | not yet read, and the counters then read 0. No event |
+|                             |                                      | meets it, because the cycle in which a write acts    |
+|                             |                                      | cannot be aimed from the ports (Design review, E2),  |
+|                             |                                      | so the restart at that cycle's events is not covered |
+|                             |                                      | for ``CLEAR``. A clearing read takes the same        |
+|                             |                                      | branch, which step 5 exercises. The ``CLEAR`` writes |
+|                             |                                      | of main ``test=reset`` and of ``sct_reset_tb``       |
+|                             |                                      | ``test=registers`` and ``test=credits`` are quiet    |
+|                             |                                      | too, so release 1.4's lost event is not covered      |
+|                             |                                      | either.                                              |
++-----------------------------+--------------------------------------+------------------------------------------------------+
+| Counter read with           | ``test=read_clear``                  | The sums after step 5 and at the end. Every          |
+| ``CONTROL`` bit 4 set and   |                                      | back-to-back read during the 1,500 drops meets one,  |
+| event in one cycle          |                                      | and reads meet skips in practice. An update, a       |
+|                             |                                      | replay start, a dropped request or an overtake meets |
+|                             |                                      | a read only by chance. Release 1.4 has no            |
+|                             |                                      | read-to-clear, and the run fails there.              |
++-----------------------------+--------------------------------------+------------------------------------------------------+
+| Read of a saturated counter | ``test=read_clear``,                 | After 65,635 unread drops the read returns exactly   |
+| with bit 4 set              | ``sct_reset_tb`` ``test=credits``    | 0xFFFF in bits 31:16, the excess is lost and the     |
+|                             | (bit 4 at 0)                         | final sum is exact. The drops stop 20 cycles before  |
+|                             |                                      | the read, so no event meets it and the restart at    |
+|                             |                                      | that cycle's events is not covered. ``test=credits`` |
+|                             |                                      | saturates the drop counter with bit 4 at 0 and       |
+|                             |                                      | clears it.                                           |
++-----------------------------+--------------------------------------+------------------------------------------------------+
+| Core reset in the cycle of  | ``test=read_clear``, in part         | An ``UPDATE_COUNT`` read with bit 4 set and 3 skips  |
+| a counter read or of a      |                                      | unread, raised while the core is in reset, waits, is |
+| ``CLEAR``                   |                                      | acknowledged after the release and returns 0, and    |
+|                             |                                      | bit 4 and every counter read 0 after it. The reset   |
+|                             |                                      | is not aimed at the cycle in which a read or a       |
+|                             |                                      | ``CLEAR`` acts. The sweeps (``sct_reset_tb``         |
+|                             |                                      | ``test=sweep_core`` and ``test=sweep_both``, main    |
+|                             |                                      | ``test=reset``) cut accesses to configuration        |
+|                             |                                      | registers only.                                      |
++-----------------------------+--------------------------------------+------------------------------------------------------+
+| Overrun and W1C clear of    | not covered                          | ``test=overrun``, ``test=read_clear`` and            |
+| STATUS bit 0 in one cycle   |                                      | ``sct_reset_tb`` ``test=stall`` write 1 to bit 0     |
+|                             |                                      | only after the overrun. A write cannot be aimed at   |
+|                             |                                      | the overrun's cycle from the ports, for the reason   |
+|                             |                                      | of E2.                                               |
++-----------------------------+--------------------------------------+------------------------------------------------------+
+| Register write near a live  | not covered                          | The main testbench writes traffic registers only     |
+| symbol start                |                                      | where the start at which they act is certain (two    |
+|                             |                                      | advances after a start and at least 160 outputs      |
+|                             |                                      | before the next), because its reference applies each |
+|                             |                                      | write at one start. The reset testbench writes       |
+|                             |                                      | ``CONTROL``, ``THRESHOLD``, ``GAINS``, ``DEN_FLOOR`` |
+|                             |                                      | and ``SHIFT_LIMIT`` at random times in traffic, but  |
+|                             |                                      | its checks do not depend on the symbol at which they |
+|                             |                                      | act.                                                 |
++-----------------------------+--------------------------------------+------------------------------------------------------+
+| Replay request while a      | not covered                          | The main testbench expects a drop when a symbol      |
+| replay runs                 |                                      | closes with more than 120 beats of a replay left,    |
+|                             |                                      | but none of the sign-off runs reaches that case.     |
+|                             |                                      | Requests are dropped only at ``SHIFT_LIMIT``         |
+|                             |                                      | (``test=loop``, ``test=read_clear``), and in         |
+|                             |                                      | ``test=closes`` the second update finds its          |
+|                             |                                      | candidate already replayed. Only the model's own     |
+|                             |                                      | tests (``make model``) check the rule.               |
++-----------------------------+--------------------------------------+------------------------------------------------------+
+| Two updates before a replay | ``test=closes``, ``test=stress``     | Two symbols close back to back while the estimator   |
+| request is served           | (seeds 1 to 3)                       | still divides the first, which starts a replay. Both |
+|                             |                                      | updates are applied in order, and each is compared   |
+|                             |                                      | with the replay candidate in turn (``UPDATE_INDEX``, |
+|                             |                                      | ``RATIO``, ``RATIO_INT``, ``ERROR_SUM``,             |
+|                             |                                      | ``REPLAY_COUNT``).                                   |
++-----------------------------+--------------------------------------+------------------------------------------------------+
+| ADC write and replay or     | ``test=latency``, every run          | ``test=latency`` triggers a replay in each phase     |
+| live read on the same macro |                                      | against the word writes, with its first taps in the  |
+| in one cycle                |                                      | macro being written, so that one of them puts a      |
+|                             |                                      | write on the cycle of the replay's first read. Its   |
+|                             |                                      | beats must match the reference within the latency    |
+|                             |                                      | bound. Live reads meet writes on the same macro by   |
+|                             |                                      | chance in every run. The retry itself is not visible |
+|                             |                                      | at the ports.                                        |
++-----------------------------+--------------------------------------+------------------------------------------------------+
+| Decision while the core is  | ``sct_reset_tb`` ``test=credits``    | Decisions offered in every cycle of a core reset     |
+| in reset                    | and ``test=in_reset``, main          | return no credit and change no counter. The credits  |
+|                             | ``test=reset``                       | and registers are checked after the release.         |
++-----------------------------+--------------------------------------+------------------------------------------------------+
+| Decision at a full FIFO     | ``sct_reset_tb`` ``test=credits``    | Decisions sent without a credit are dropped and      |
+|                             | and ``test=registers``,              | counted in ``EVENT_COUNT`` bits 31:16, on each       |
+|                             | ``test=stress`` (seeds 1 to 3),      | stream and up to saturation.                         |
+|                             | ``test=read_clear``                  |                                                      |
++-----------------------------+--------------------------------------+------------------------------------------------------+
+| Register access while the   | ``sct_reset_tb`` ``test=registers``, | Reads and writes raised in a core reset wait, take   |
+| core is in reset            | ``test=first_cycle`` and             | effect after the release and are acknowledged only   |
+|                             | ``test=power_up +order=port_first``, | then.                                                |
+|                             | main ``test=reset``,                 |                                                      |
+|                             | ``test=read_clear``                  |                                                      |
++-----------------------------+--------------------------------------+------------------------------------------------------+
+| Packet start during a       | ``test=framing``                     | A packet start 20 cycles into a replay ends it       |
+| replay                      |                                      | before the new packet's live beats, and              |
+|                             |                                      | ``EVENT_COUNT`` does not count it as overtaken.      |
++-----------------------------+--------------------------------------+------------------------------------------------------+

@@ -21,6 +21,7 @@ route-6 GDS            +10.6    0        +7.6    0        0       59,813
 route-7 GDS            +14.7    0        +9.5    0        0       59,394
 route-8 GDS            +4.2     0        +2.9    0        0       59,707
 route-9 GDS            +4.6     0        +2.9    0        0       60,458
+eco-1   GDS            +5.2     0        +3.1    0        0       60,458
 ======= ============== ======== ======== ======= ======== ======= ==========
 
 synth-1 is at LANES = 2 and every later run at LANES = 1. The area is the
@@ -121,9 +122,19 @@ Records
 * ``release-5.rst``: release 1.4, ``make signoff`` with ``--release`` from a
   clean clone at both grades, the own checks, the views of both grades, and
   release 1.3 against release 1.4
-* ``signoff.csv``: the main figures of ``signoff-11`` (rows ``sct``) and
-  ``signoff-12`` (rows ``sct_1500``), written by ``signoff run --record`` for
-  the record check of later whole runs
+* ``signoff.csv``: the main figures of ``signoff-11`` (rows ``sct``),
+  ``signoff-12`` (rows ``sct_1500``), ``signoff-13`` (rows ``sct_eco1``) and
+  ``signoff-14`` (rows ``sct_eco1_1500``), written by ``signoff run
+  --record`` for the record check of later whole runs
+* ``eco-1.rst``: release 1.5's ECO 1 on route-9 in the metal layers alone,
+  the changed cone, the spares used, the first patch's timing and its
+  reworks, the 71 nets routed, the base layer and DEF comparisons and the
+  equivalence chain
+* ``signoff-13.rst``: the whole runs of ECO 1 with ``--record`` at 1.40 GHz
+  (signoff-13) and 1.50 GHz (signoff-14)
+* ``release-6.rst``: release 1.5, ``make signoff`` with ``--release`` from a
+  clean clone, and release 1.4 against release 1.5 at both grades
+* ``ci-6.rst``: ``.ci/run`` from a clean clone with ECO 1's steps
 * ``scan-shift-1.rst``: scan shift through every chain and the four-state
   check of the final netlist, each also seen to fail on a broken copy
 * ``equiv-final-1.rst``: the routed netlist proved equal to the RTL, and the

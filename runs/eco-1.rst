@@ -154,9 +154,12 @@ PASS. No path needed a hold cell.
 Nets routed
 -----------
 
-71 nets changed: 43 of route-9 and 28 new. Each net is routed in a layer range
-set by its pin span (under 10 um M2 to M4, under 20 um M2 to M5, else M2 to
-M7) with every other wire held. No net with a span under 10 um left M4. In all
+71 nets changed: 43 of route-9 and 28 new. Global routing already counted the
+held wires, which take 10 to 30% of M2 to M7's capacity and 50 to 90% of M2 to
+M4's around the spares; the trial's short nets had climbed to M5 to M7 because
+both routers prefer the nearly empty upper layers. Each net is now routed in a
+layer range set by its pin span (under 10 um M2 to M4, under 20 um M2 to M5,
+else M2 to M7), range by range, with every other wire held. No net with a span under 10 um left M4. In all
 755.7 um with 1,376 vias before and 1,101.2 um with 1,801 vias after. The
 clock leaf ``clknet_leaf_1__019391_`` gains the mode bit's clock pin and is
 routed again, the one exception to the frozen clock tree. Lengths in um,

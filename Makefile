@@ -24,9 +24,9 @@ include tests/rtl/output_depth.mk
 include tests/spares/spares.mk
 include flow/tree_stages.mk
 include flow/metal_eco.mk
-include eco/eco1.mk
+include tests/bench/bench.mk
 
-.PHONY: all ci model lint bench lock synth early-synth early signoff signoff-base eco1-release check_power_sources routed_signoff
+.PHONY: all ci model lint bench lock synth early-synth early signoff check_power_sources routed_signoff
 
 all: model lint bench synth place check_floorplan
 
@@ -85,10 +85,8 @@ routed_signoff: $(RESULTS)/final.odb
 	done; \
 	exit $$status
 
-# Whole sign-off of ECO 1 on route-9 rebuilt to GDS, then the own checks on the ECO's layout
+# Whole sign-off of the layout rebuilt to GDS at both grades, with the own checks beside the runs
 # Every own check runs even where sign-off or another check fails, and any failure fails the target.
-# The base configurations run only on request, with signoff-base, because a whole run takes about 16 GB
-# and two of them fill the machine.
 OWN_CHECKS_ALL := own-checks own-checks-selftest scan-shift scan-shift-selftest fourstate fourstate-final \
 	fourstate-final-selftest equiv-final macro-clock macro-clock-selftest macro-clock-bench-selftest \
 	output-depth-selftest spare-check spare-check-selftest floorplan-check-selftest
@@ -96,42 +94,17 @@ OWN_CHECKS_ALL := own-checks own-checks-selftest scan-shift scan-shift-selftest 
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 7
 SIGNOFF_CONFIGS := sct sct_1500
-SIGNOFF_ECO1_CONFIGS := sct_eco1 sct_eco1_1500
 
-# SHA-256 of ECO 1's GDS as released, checked whenever it is set
-ECO1_GDS_SHA256 := 87e544a85455d0174a8a4795d5dee0886f886e984c0b767f2d77ff894a1e5c5d
-
-# ECO 1 made in turn on the rebuilt route-9, and its GDS held to the recorded hash
-# The metal-only stage takes no prerequisite on its base, so an ECO layout older than route-9 is deleted here.
-eco1-release: $(RESULTS)/final.gds $(RESULTS)/final.png check_power_sources
-	@if [ $(ECO1_LAYOUT)/metal_eco_changes.tsv -ot $(ECO1_BASE)/final.gds ]; then \
-	  echo "signoff: $(ECO1_LAYOUT) is older than route-9 and is made again"; rm -rf $(ECO1_LAYOUT); \
-	fi
-	$(MAKE) --no-print-directory eco1-src
-	$(MAKE) --no-print-directory eco1-synth
-	$(MAKE) --no-print-directory eco1-layout
-	$(MAKE) --no-print-directory eco1-timing
-	@hash=$$(sha256sum $(ECO1_LAYOUT)/final.gds | cut -d" " -f1); \
-	echo "signoff: $(ECO1_LAYOUT)/final.gds SHA-256 $$hash"; \
-	if [ -n "$(ECO1_GDS_SHA256)" ] && [ "$$hash" != "$(ECO1_GDS_SHA256)" ]; then \
-	  echo "signoff: ECO 1's GDS differs from the recorded $(ECO1_GDS_SHA256)"; exit 1; \
-	fi
-
-signoff: eco1-release
-signoff: SIGNOFF_RUN_CONFIGS = $(SIGNOFF_ECO1_CONFIGS)
-signoff: SIGNOFF_RUN_CHECKS = eco1-own-checks
-
-# Route-9 alone, with its own checks
-signoff-base: $(RESULTS)/final.gds $(RESULTS)/final.png check_power_sources
-signoff-base: SIGNOFF_RUN_CONFIGS = $(SIGNOFF_CONFIGS)
-signoff-base: SIGNOFF_RUN_CHECKS = $(OWN_CHECKS_ALL)
+signoff: bench-src $(RESULTS)/final.gds $(RESULTS)/final.png check_power_sources
+signoff: SIGNOFF_RUN_CONFIGS = $(SIGNOFF_CONFIGS)
+signoff: SIGNOFF_RUN_CHECKS = $(OWN_CHECKS_ALL)
 
 # Both grades are judged side by side, each in its own folder, with the own checks beside them, and their
 # logs follow in turn. The own checks call make through a name other than MAKE, so that make -n prints
 # this line instead of running it.
 SIGNOFF_CHECKS_MAKE = $(MAKE) --no-print-directory
 
-signoff signoff-base:
+signoff:
 	@mkdir -p build/signoff
 	@rm -f $(foreach name,$(SIGNOFF_RUN_CONFIGS),build/signoff/$(name).rc) build/signoff/$@_checks.rc
 	@for name in $(SIGNOFF_RUN_CONFIGS); do \

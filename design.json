@@ -50,8 +50,8 @@
     "top": "sct_tb",
     "files": [
       "tb/fakeram7_256x256.sv",
-      "tb/sct_ref_pkg.sv",
-      "tb/sct_tb.sv"
+      "build/bench/tb/sct_ref_pkg.sv",
+      "build/bench/tb/sct_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -70,7 +70,8 @@
       "+test=framing",
       "+test=closes",
       "+test=reset",
-      "+test=reset +seed=2 +verilator+rand+reset+2"
+      "+test=reset +seed=2 +verilator+rand+reset+2",
+      "+test=read_clear"
     ]
   },
   "spec": "doc/specification.rst",

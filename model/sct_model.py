@@ -32,6 +32,8 @@ DENOMINATOR_FLOOR_SHIFT = 40
 DIVIDER_BITS = 32
 
 COUNTER_LIMIT = 0xFFFF
+REVISION = 0x02
+ID_VALUE = 0x5C70_0000 | (REVISION << 8)
 ONE = 1 << FRACTION_BITS
 LIVE_START = 2 * ONE
 
@@ -287,6 +289,40 @@ class Settings:
     @property
     def replay_enable(self):
         return bool((self.control >> 3) & 1)
+
+    @property
+    def read_clear(self):
+        return bool((self.control >> 4) & 1)
+
+
+# Counter registers as software sees them
+# A cleared counter starts again from the events of the clearing cycle, so with read-to-clear set the
+# reads of a register add up to its events unless a counter saturates between two reads.
+class Counters:
+    REGISTERS = {"UPDATE_COUNT": ("skips", "updates"), "REPLAY_COUNT": ("replays_dropped", "replays_started"),
+                 "EVENT_COUNT": ("decisions_dropped", "replays_overtaken")}
+
+    def __init__(self):
+        self.counts = {name: 0 for pair in self.REGISTERS.values() for name in pair}
+
+    def reset(self):
+        for name in self.counts:
+            self.counts[name] = 0
+
+    def cycle(self, events, read=None, clear=False, read_clear=False):
+        cleared = set()
+        value = None
+        if read is not None:
+            high, low = self.REGISTERS[read]
+            value = (self.counts[high] << 16) | self.counts[low]
+            if read_clear:
+                cleared.update((high, low))
+        if clear:
+            cleared.update(self.counts)
+        for name in self.counts:
+            count = 0 if name in cleared else self.counts[name]
+            self.counts[name] = min(count + events.get(name, 0), COUNTER_LIMIT)
+        return value
 
 
 # Stream enables and the denominator floor belong to the estimator's symbol,

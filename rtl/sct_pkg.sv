@@ -63,6 +63,7 @@ package sct_pkg;
 
   // register reset values
   localparam logic [31:0] ID_VALUE = 32'h5C70_0000 | LANES;
+  localparam logic [7:0] REVISION = 8'h02;  // ID bits 15:8
   localparam logic [3:0] CONTROL_RESET = 4'hF;
   localparam logic [12:0] SYMBOL_LENGTH_RESET = 13'd5120;
   localparam logic [12:0] MIDDLE_RESET = 13'd3072;

@@ -1,6 +1,6 @@
 # Matapedia-SCT sign-off settings of every configuration
-# Included by both grades of release 1.4 and of ECO 1. The files and benches of each layout stand
-# in signoff/sct.layout_route9.toml and signoff/sct.layout_eco1.toml.
+# Included by both grades. The files and benches of the layout stand in signoff/sct.layout.toml.
+# ECO 1's configurations, which run at release 1.5, include it with signoff/sct.layout_eco1.toml.
 
 # Replay buffer
 [[macro]]

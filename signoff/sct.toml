@@ -1,6 +1,6 @@
 # Matapedia-SCT sign-off, 1.40 GHz grade (core_clk 714 ps)
 include = ["signoff/sct.limits.toml", "signoff/sct.power.toml", "signoff/sct.common.toml",
-           "signoff/sct.layout_route9.toml"]
+           "signoff/sct.layout.toml"]
 design = "design.json"
 
 # Allow twice the time-outs, because the block synthesizes to over 90,000 cells

@@ -67,6 +67,7 @@ module sct_nco
   localparam int LANE_INT_BITS = 2;
   localparam int ADVANCE_BITS = LENGTH_BITS;
   localparam int LANE_SHIFT = $clog2(LANES);
+  localparam int DECIDE_CYCLES = 3;
 
   // Clamp to the ratio window
   function automatic logic [RATIO_BITS-1:0] clamp(input logic [RATIO_BITS-1:0] value);
@@ -82,6 +83,8 @@ module sct_nco
   logic                       live_run;
   logic                       replay_run;
   logic                       hold;
+  logic                       decide_wait;
+  logic [1:0]                 decide_count;
   logic                       update_pending;
   logic [LENGTH_BITS-1:0]     replay_remaining;
   logic                       replay_first;
@@ -127,7 +130,7 @@ module sct_nco
   assign take_replay = !take_start && replay_start && !replay_run;
   assign replay_finish = !take_start && replay_run && (replay_remaining == '0 || replay_stop);
   assign reload = take_start || take_replay || (replay_finish && live_run && !live_stop);
-  assign running = replay_run ? (replay_remaining != '0 && !replay_stop) : (live_run && !live_stop);
+  assign running = replay_run ? (replay_remaining != '0 && !replay_stop) : (live_run && !live_stop && !decide_wait);
   assign go = running && !hold && !take_start && !take_replay && win_ready == 2'b11 && space_ok == 2'b11;
   assign go_live = go && !replay_run;
   assign take_update = update_applied && !take_start;
@@ -319,6 +322,23 @@ module sct_nco
         win_load_word <= saved_word;
         win_load_offset <= saved_sample;
       end
+    end
+  end
+
+  // Hold live advances for the replay decision after a load
+  // The replay controller decides in the DECIDE_CYCLES cycles after the load,
+  // and a live advance in them would leave ahead of the replay it starts.
+  always_ff @(posedge clk) begin
+    if (rst || take_start) begin
+      decide_count <= '0;
+      decide_wait <= 1'b0;
+    end else if (take_update) begin
+      decide_count <= 2'(DECIDE_CYCLES - 1);
+      decide_wait <= 1'b1;
+    end else if (decide_count != '0) begin
+      decide_count <= decide_count - 1'b1;
+    end else begin
+      decide_wait <= 1'b0;
     end
   end
 

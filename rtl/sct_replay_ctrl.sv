@@ -117,8 +117,6 @@ module sct_replay_ctrl
   logic [PTR_BITS-1:0]          current_word;
   logic [3:0]                   current_sample;
   logic [FRAC_BITS-1:0]         current_frac;
-  logic [LENGTH_BITS-1:0]       current_length;
-  logic [LENGTH_BITS-1:0]       current_middle;
 
   // Record of the latest symbol that has ended
   logic                         candidate_valid;
@@ -138,14 +136,14 @@ module sct_replay_ctrl
       candidate_valid <= 1'b0;
       candidate_replayed <= 1'b0;
     end else begin
-      if (symbol_middle) begin
-        current_valid <= 1'b1;
-      end else if (symbol_end) begin
+      if (symbol_end) begin
         current_valid <= 1'b0;
+      end else if (symbol_middle) begin
+        current_valid <= 1'b1;
       end
 
       if (symbol_end) begin
-        candidate_valid <= current_valid;
+        candidate_valid <= current_valid || symbol_middle;
         candidate_replayed <= 1'b0;
       end else if (mark_replayed) begin
         candidate_replayed <= 1'b1;
@@ -158,17 +156,18 @@ module sct_replay_ctrl
       current_word <= position_word;
       current_sample <= position_sample;
       current_frac <= position_frac;
-      current_length <= record_length;
-      current_middle <= record_middle;
     end
 
     // Snapshot the error sum in effect at the symbol's last advance
+    // A middle at the last advance comes with the end, so take that advance's
+    // own position. The accumulator keeps the length and middle until the next
+    // symbol's first advance.
     if (symbol_end) begin
-      candidate_word <= current_word;
-      candidate_sample <= current_sample;
-      candidate_frac <= current_frac;
-      candidate_length <= current_length;
-      candidate_middle <= current_middle;
+      candidate_word <= symbol_middle ? position_word : current_word;
+      candidate_sample <= symbol_middle ? position_sample : current_sample;
+      candidate_frac <= symbol_middle ? position_frac : current_frac;
+      candidate_length <= record_length;
+      candidate_middle <= record_middle;
       candidate_snapshot <= error_total;
     end
   end
@@ -221,11 +220,11 @@ module sct_replay_ctrl
     if (prepare_valid) begin
       if (symbol_end) begin
         held_difference <= error_wide;
-        held_offset <= current_middle * ratio_int;
-        held_word <= current_word;
-        held_sample <= current_sample;
-        held_frac <= current_frac;
-        held_length <= current_length;
+        held_offset <= record_middle * ratio_int;
+        held_word <= symbol_middle ? position_word : current_word;
+        held_sample <= symbol_middle ? position_sample : current_sample;
+        held_frac <= symbol_middle ? position_frac : current_frac;
+        held_length <= record_length;
       end else begin
         held_difference <= error_total - candidate_snapshot + error_wide;
         held_offset <= candidate_middle * ratio_int;
@@ -235,18 +234,16 @@ module sct_replay_ctrl
         held_length <= candidate_length;
       end
 
+      latest_offset <= record_middle * ratio_int;
+      latest_length <= record_length;
       if (symbol_middle) begin
-        latest_offset <= record_middle * ratio_int;
         latest_word <= position_word;
         latest_sample <= position_sample;
         latest_frac <= position_frac;
-        latest_length <= record_length;
       end else begin
-        latest_offset <= current_middle * ratio_int;
         latest_word <= current_word;
         latest_sample <= current_sample;
         latest_frac <= current_frac;
-        latest_length <= current_length;
       end
 
       base_ratio <= ratio_int;
@@ -254,6 +251,8 @@ module sct_replay_ctrl
   end
 
   // Compare the shift and place the replay's first sample
+  // A symbol whose middle is its last advance, taken in the load cycle, has
+  // that middle only on the position inputs here.
   logic                             eligible;
   logic signed [ERROR_SUM_BITS-1:0] difference;
   logic [ERROR_SUM_BITS-1:0]        magnitude;
@@ -267,12 +266,12 @@ module sct_replay_ctrl
   logic [PTR_BITS-1:0]              total_word;
   logic [LENGTH_BITS-1:0]           total_length;
 
-  assign eligible = symbol_end ? current_valid : candidate_valid && !candidate_replayed;
+  assign eligible = symbol_end ? current_valid || symbol_middle : candidate_valid && !candidate_replayed;
   assign difference = symbol_end ? error_wide : held_difference;
   assign magnitude = difference[ERROR_SUM_BITS-1] ? ERROR_SUM_BITS'(-difference) : ERROR_SUM_BITS'(difference);
   assign middle_offset = symbol_end ? latest_offset : held_offset;
-  assign middle_sample = symbol_end ? latest_sample : held_sample;
-  assign middle_frac = symbol_end ? latest_frac : held_frac;
+  assign middle_sample = symbol_end ? (symbol_middle ? position_sample : latest_sample) : held_sample;
+  assign middle_frac = symbol_end ? (symbol_middle ? position_frac : latest_frac) : held_frac;
 
   always_ff @(posedge clk_decide) begin
     if (decide_valid) begin
@@ -280,7 +279,7 @@ module sct_replay_ctrl
       over_limit <= magnitude > ERROR_SUM_BITS'(limit_shadow);
       busy_total <= replay_active || replay_start;
       total <= TOTAL_BITS'(difference) - TOTAL_BITS'(middle_offset) + TOTAL_BITS'({middle_sample, middle_frac});
-      total_word <= symbol_end ? latest_word : held_word;
+      total_word <= symbol_end ? (symbol_middle ? position_word : latest_word) : held_word;
       total_length <= symbol_end ? latest_length : held_length;
     end
   end
@@ -357,11 +356,13 @@ module sct_replay_ctrl
   // Hold the guard on known words while a window restarts
   logic [SETTLE_BITS-1:0] settle;
   logic                   replay_seen;
+  logic                   live_settle;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       settle <= '0;
       replay_seen <= 1'b0;
+      live_settle <= 1'b0;
     end else begin
       replay_seen <= replay_active;
       if (start_valid || replay_start || (replay_seen && !replay_active)) begin
@@ -369,6 +370,12 @@ module sct_replay_ctrl
       end else if (settle != '0) begin
         settle <= settle - 1'b1;
       end
+
+      // Flag the cycles in which live reads are judged by the live word
+      // The flag also covers the cycle after a replay ends, where settle only
+      // loads and the window word still holds the replay's oldest word. It is
+      // registered, so that the guard's select stays one gate deep.
+      live_settle <= replay_active || replay_seen || start_valid || replay_start || settle > SETTLE_BITS'(1);
     end
   end
 
@@ -378,7 +385,7 @@ module sct_replay_ctrl
   logic [PTR_BITS-1:0] live_distance;
   logic [PTR_BITS-1:0] replay_distance;
 
-  assign live_oldest = (replay_active || settle != '0) ? live_word : window_word;
+  assign live_oldest = (replay_active || live_settle) ? live_word : window_word;
   assign replay_oldest = (settle != '0) ? replay_word : window_word;
   assign live_distance = write_word - live_oldest;
   assign replay_distance = write_word - replay_oldest;

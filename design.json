@@ -71,7 +71,7 @@
       "+test=closes",
       "+test=reset",
       "+test=reset +seed=2 +verilator+rand+reset+2",
-      "+test=read_clear"
+      "+test=read_clear,replay_point,replay_overtaken,middle_last"
     ]
   },
   "spec": "doc/specification.rst",

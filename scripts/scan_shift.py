@@ -226,23 +226,27 @@ def clock_root(net, netlist, driven):
 
 
 # Structural check of the chain file against the netlist
-# A spare that the change uses is a design cell, except that a used flop stays off the chains.
+# A spare that the change uses is a design cell, and a used flop must be on a chain like any other.
 def check_structure(netlist, chains, models, used=None):
     problems = []
     spares = {name for name in netlist.instances if name.startswith(SPARE)}
     spare_flops = {name for name in spares if netlist.instances[name][0].startswith("SDF")}
-    flops = {name for name, (cell, _, _, _) in netlist.instances.items() if cell.startswith("SDF")} - spare_flops
-    unchained = [name for name, (cell, _, _, _) in netlist.instances.items() if re.match(r"(DFF|DHL|DLL)", cell)]
-    say(f"netlist holds {len(flops)} scan flops and {len(unchained)} other sequential cells")
-    say(f"{len(spares)} spare cells set aside by name, {len(spare_flops)} of them scan flops")
-    idle = spares
+
+    # Take the listed spares out of those set aside
+    taken = set()
     if used is not None:
         unusable = strangers(used, {name: netlist.instances[name][0] for name in spares})
         if unusable:
             shown = ", ".join(f"{name} ({reason})" for name, reason in list(unusable.items())[:3])
             problems.append(f"{len(unusable)} listed names are no usable spare cell of the netlist: {shown}")
         taken = set(used) - set(unusable)
-        idle = spares - taken
+    idle = spares - taken
+    idle_flops = spare_flops - taken
+    flops = {name for name, (cell, _, _, _) in netlist.instances.items() if cell.startswith("SDF")} - idle_flops
+    unchained = [name for name, (cell, _, _, _) in netlist.instances.items() if re.match(r"(DFF|DHL|DLL)", cell)]
+    say(f"netlist holds {len(flops)} scan flops and {len(unchained)} other sequential cells")
+    say(f"{len(idle)} spare cells set aside by name, {len(idle_flops)} of them scan flops")
+    if used is not None:
         say(f"used spares judged as design cells: {len(taken)}, scan flops among them: {len(taken & spare_flops)}")
 
     # Only the asynchronous flops of the reset synchronizers may stay out of the chains
@@ -258,15 +262,19 @@ def check_structure(netlist, chains, models, used=None):
         for position, name in enumerate(order):
             seen[name].append((chain, position))
     for name, places in seen.items():
-        if name in spare_flops:
+        if name in idle_flops:
             problems.append(f"chain {places[0][0]} position {places[0][1]}: spare flop {name} is on a scan chain")
         elif name not in flops:
             problems.append(f"chain {places[0][0]} position {places[0][1]}: {name} is not a scan flop of the netlist")
         if len(places) > 1:
             problems.append(f"{name} is in the chain file {len(places)} times")
-    missing = sorted(flops - set(seen))
+    missing = sorted(flops - set(seen) - taken)
     if missing:
         problems.append(f"{len(missing)} scan flops are in no chain, first {missing[0]}")
+
+    # Name every used spare flop that no chain holds
+    for name in sorted((flops & taken) - set(seen)):
+        problems.append(f"used spare flop {name} is in no chain")
     total = sum(len(order) for order in chains.values())
     say(f"chain file holds {total} flops in {len(chains)} chains")
 

@@ -99,8 +99,9 @@ floorplan-check-selftest:
 	@echo "floorplan-check-selftest: PASS"
 
 # Spare cases of the scan shift check, on copies of the final netlist
-# The added flop fails on a chain and on a clock net. Listed, it passes on a clock net, still fails
-# on a chain, and a listed name that is no spare fails. A list without it leaves it failing.
+# The added flop fails on a chain and on a clock net. Listed, it passes on a chain and fails on a
+# clock net off the chains, and a listed name that is no spare fails. A list without it leaves it
+# failing.
 scan-shift-selftest: scan-shift-spare-selftest
 
 SCAN_SPARE_LISTS = $(SCAN_WORK)/selftest
@@ -109,11 +110,11 @@ scan-shift-spare-selftest:
 	$(SPARE_FIXTURES) --out $(SCAN_SPARE_LISTS) --lists-only
 	$(PYTHON) scripts/scan_shift.py $(SCAN_ARGUMENTS) --work $(SCAN_WORK)/selftest --spare-case chain
 	$(PYTHON) scripts/scan_shift.py $(SCAN_ARGUMENTS) --work $(SCAN_WORK)/selftest --spare-case clock
-	$(PYTHON) scripts/scan_shift.py $(SCAN_ARGUMENTS) --work $(SCAN_WORK)/selftest --spare-case clock \
-	  --used $(SCAN_SPARE_LISTS)/used_selftest.tsv --spare-pass
 	$(PYTHON) scripts/scan_shift.py $(SCAN_ARGUMENTS) --work $(SCAN_WORK)/selftest --spare-case chain \
-	  --used $(SCAN_SPARE_LISTS)/used_selftest.tsv --spare-expect "spare_selftest_flop is on a scan chain"
+	  --used $(SCAN_SPARE_LISTS)/used_selftest.tsv --spare-pass
 	$(PYTHON) scripts/scan_shift.py $(SCAN_ARGUMENTS) --work $(SCAN_WORK)/selftest --spare-case clock \
+	  --used $(SCAN_SPARE_LISTS)/used_selftest.tsv --spare-expect "used spare flop spare_selftest_flop is in no chain"
+	$(PYTHON) scripts/scan_shift.py $(SCAN_ARGUMENTS) --work $(SCAN_WORK)/selftest --spare-case chain \
 	  --used $(SCAN_SPARE_LISTS)/used_selftest_stranger.tsv --spare-expect "no usable spare cell of the netlist: spare_200_nand_0"
 	$(PYTHON) scripts/scan_shift.py $(SCAN_ARGUMENTS) --work $(SCAN_WORK)/selftest --spare-case clock \
-	  --used $(SCAN_SPARE_LISTS)/used_logic.tsv --spare-expect "spare_selftest_flop/CLK on core_clk"
+	  --used $(SCAN_SPARE_LISTS)/used_gate.tsv --spare-expect "spare_selftest_flop/CLK on core_clk"

@@ -268,11 +268,11 @@ come straight from the output FIFO's flip-flops, the credit flip-flop and the
 register port's acknowledge and read data flip-flops.
 
 Because every minimum delay is 0, an input must not change before the block's
-mean clock arrival, and the hold margin at the input pins is 2.9 to 21.4 ps at
+mean clock arrival, and the hold margin at the input pins is 2.9 to 24.0 ps at
 FF. Fix hold on your side of these ports. The decision inputs have the least
-hold margin (2.9 ps at FF) and at 1.50 GHz also the least setup margin
-(4.2 ps at SS), so keep to their 464 ps. At 1.40 GHz the scan outputs have the
-least setup margin (29.5 ps), and at 1.50 GHz they keep only 5.5 ps. Sign-off
+hold margin (2.9 ps at FF) and the least setup margin at SS, 52.5 ps at
+1.40 GHz and 4.6 ps at 1.50 GHz, so keep to their 464 ps. The scan outputs
+come next, with 54.4 ps of setup at 1.40 GHz and 30.4 ps at 1.50 GHz. Sign-off
 drives every input with ``BUFx4_ASAP7_75t_R`` and loads every output with
 4 fF, so a weaker driver or a heavier load needs its own timing.
 
@@ -293,12 +293,17 @@ Reset          Clock        Minimum low    Clears
 ============== ============ ============== ==========================================
 
 The two resets may be asserted together or alone and released in either order.
-While the core is in reset, ``cfg_ack`` stays low and a pending access waits
-until the core has left reset. A register port reset alone clears only the
-port front end. ``cfg_ack`` is low from the 4th ``cfg_clk`` cycle of the
-reset on. An access in flight may still take effect in the core, but no
-acknowledge is given, so the host must start it again after the reset. After
-a core reset, deliver at least 20 ADC samples before the first packet start.
+An access made while the core is in reset waits until the core has left reset
+and performed it. ``cfg_ack`` is low from the 5th ``cfg_clk`` cycle of a core
+reset on (the cycle in which the reset is asserted is the first), until the
+core has left reset and performed an access. In the first four cycles it may
+still show an acknowledge of an access that the core performed before the
+reset, and the reset clears that access's effect. A register port reset alone
+clears only the port front end. ``cfg_ack`` is low from the 4th ``cfg_clk``
+cycle of the reset on. An access in flight may still take effect in the core,
+but no acknowledge is given, so the host must start it again after the reset.
+After a core reset, deliver at least 20 ADC samples before the first packet
+start.
 
 Register port
 -------------
@@ -312,16 +317,17 @@ specification, section Function ports, register port):
    the core by then.
 3. Lower ``cfg_req`` and wait for ``cfg_ack`` to fall before the next request.
 
-An access takes about 5 ``cfg_clk`` cycles plus 6 ``core_clk`` cycles.
+Outside a reset, an access takes at most 6 ``cfg_clk`` cycles, from the edge
+that first samples ``cfg_req`` high to the edge that samples ``cfg_ack`` high.
 
 Streams and decisions
 ---------------------
 
 Both ADC chains must assert valid in the same cycles and start on the same
-sample. The FFT may hold ``fftN_ready`` low for 40,000 cycles without losing
-live samples, but during a replay a stall of more than about 60 cycles can end
-the replay early (Interface specification, sections Function ports and Buffer
-capacity and overrun).
+sample. At the nominal ADC rate or below, the FFT may hold ``fftN_ready`` low
+for 40,000 cycles without losing live samples, but during a replay a stall of
+more than about 60 cycles can end the replay early (Interface specification,
+sections Function ports and Buffer capacity and overrun).
 
 The demapper returns, for each decision, the equalized tone at the block's
 scale. A decision level of 1 is 256 LSB of ``dmN_y_i`` and ``dmN_y_q``, so an
@@ -337,8 +343,9 @@ specification, section Function ports, demapper decisions):
 * ``dmN_streams`` names the streams that carry decisions for the symbol. It
   must be the same on every decision of the symbol and on both streams. The
   block closes the symbol when every named stream has delivered its
-  ``dmN_last``. A stream that is not named sends nothing for that symbol. Each
-  port's own bit (``dm0_streams[0]``, ``dm1_streams[1]``) is not read.
+  ``dmN_last``. A stream that is not named sends nothing for that symbol, and
+  no decision of a later symbol until that symbol has closed. Each port's own
+  bit (``dm0_streams[0]``, ``dm1_streams[1]``) is not read.
 * ``dmN_replay`` is copied from ``fftN_replay`` of the symbol. Decisions of
   a replayed symbol are taken and credited, but never enter the estimator and
   never close a symbol.
@@ -449,7 +456,9 @@ following (Interface specification, Registers and Conflicts):
   ``UPDATE_COUNT``, ``REPLAY_COUNT`` or ``EVENT_COUNT`` returns the register's
   two counters and clears them. The reads of a counter then add up to its
   events unless it saturates between two reads, so software that keeps totals
-  adds up the reads. With bit 4 at 0 the counters behave as in release 1.4.
+  adds up the reads. A counter read that a port reset cuts after it has
+  reached the core clears the counters but returns nothing, so its events are
+  lost. With bit 4 at 0 the counters behave as in release 1.4.
 * A counter that is cleared, by a read or by ``CLEAR``, starts again from the
   events of the clearing cycle, which the next read returns. Release 1.4 loses
   the events of a ``CLEAR``'s cycle.

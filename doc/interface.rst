@@ -46,8 +46,12 @@ any order.
 
 A core reset alone clears the whole datapath, the loop, the replay state, the
 decision FIFOs and every register, and returns the registers to their reset
-values. While the core is in reset, the register port holds ``cfg_ack`` low,
-and a request waits until the core has left reset and performed it. The
+values. A register request made while the core is in reset waits until the core
+has left reset and performed it. ``cfg_ack`` is low from the 5th ``cfg_clk``
+cycle of a core reset on (the cycle in which the reset is asserted is the
+first), until the core has left reset and performed an access. In the first
+four cycles it may still show an acknowledge of an access that the core
+performed before the reset, and the reset clears that access's effect. The
 decision port returns no credit while the core is in reset.
 
 A register port reset alone clears only the port front end. ``cfg_ack`` is
@@ -100,11 +104,14 @@ stays unchanged until it moves. Each beat carries L consecutive output samples
 (lane 0 is the earliest). Output samples are two's complement with the input's
 full scale at 16 times its value (a constant input x gives 16x at the output).
 Both chains always carry the same sequence of beat kinds in the same order, and
-the same output index on both chains belongs to the same instant.
+the same output index on both chains belongs to the same instant. At most 16
+beats of a chain are in the resampler's pipeline and output FIFO, besides the
+one on the port.
 
-Ready may be held low for up to 40,000 cycles without loss of live samples
-(see :ref:`overrun`). During a replay, ready low for more than about 60 cycles
-can let the ADC writes overtake the replay, which then ends early.
+At the nominal ADC rate or below, ready may be held low for up to 40,000
+cycles without loss of live samples (see :ref:`overrun`). During a replay,
+ready low for more than about 60 cycles can let the ADC writes overtake the
+replay, which then ends early.
 
 Demapper decisions (north edge, ``core_clk``)
 
@@ -145,11 +152,12 @@ decision that finds its FIFO full is dropped and counted in ``EVENT_COUNT``.
 Decisions of one symbol arrive in any tone order. ``dmN_streams`` must be the
 same on every decision of a symbol and on both streams. The block closes a
 symbol when each stream named in ``dmN_streams`` has delivered its last
-decision. A stream that is not named sends no decisions for that symbol.
-Each port's own bit (bit 0 of ``dm0_streams``, bit 1 of ``dm1_streams``) is
-not read, because that stream has finished once it delivers its last
-decision. The decisions of a replayed symbol (``dmN_replay`` high) are taken and credited,
-but they never enter the estimator and never close a symbol.
+decision. A stream that is not named sends no decisions for that symbol, and
+no decision of a later symbol until that symbol has closed. Each port's own
+bit (bit 0 of ``dm0_streams``, bit 1 of ``dm1_streams``) is not read, because
+that stream has finished once it delivers its last decision. The decisions
+of a replayed symbol (``dmN_replay`` high) are taken and credited, but they
+never enter the estimator and never close a symbol.
 
 Register port (south edge, ``cfg_clk``)
 
@@ -169,10 +177,11 @@ The port uses a four-phase handshake. The host raises ``cfg_req`` with
 ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable, and holds them until
 ``cfg_ack`` rises. It then lowers ``cfg_req`` and waits for ``cfg_ack`` to
 fall before the next request. A write takes effect in the core before
-``cfg_ack`` rises. An access takes about 5 ``cfg_clk`` cycles plus 6
-``core_clk`` cycles. An address without a register reads 0 and ignores writes,
-and is acknowledged like any other. Register bits that the tables below do not
-name read 0 and ignore writes.
+``cfg_ack`` rises. Outside a reset, an access takes at most 6 ``cfg_clk``
+cycles, from the edge that first samples ``cfg_req`` high to the edge that
+samples ``cfg_ack`` high. An address without a register reads 0 and ignores
+writes, and is acknowledged like any other. Register bits that the tables
+below do not name read 0 and ignore writes.
 
 Scan (south edge)
 
@@ -192,7 +201,9 @@ Registers
 
 Register values that steer traffic are shadowed. A write changes the
 programmed value at once (a read returns it), and the value takes effect at the
-point given in the last column.
+point given in the last column. A symbol start can fall between two writes,
+so when you change both ``SYMBOL_LENGTH`` and ``MIDDLE``, order the writes so
+that ``MIDDLE`` stays below ``SYMBOL_LENGTH`` after each.
 
 ======= ================== ====== ============== ===================================
 Address Name               Access Reset          Takes effect
@@ -250,7 +261,8 @@ multiple of L from 32 to 5,120. In use: 4,352, 4,608 and 5,120 (guard
 intervals of 0.8, 1.6 and 3.2 us). ``MIDDLE`` (bits 12:0) is the offset of the
 FFT window's middle from the symbol start in output samples, a multiple of L
 below ``SYMBOL_LENGTH``. For the three lengths in use it is the length minus
-2,048. Other values give undefined results.
+2,048. Values that are not a multiple of L below ``SYMBOL_LENGTH`` give
+undefined results.
 
 ``THRESHOLD`` is the replay threshold in timing units (2^-30 input samples).
 ``SHIFT_LIMIT`` is the largest replay shift in the same units. Both are
@@ -289,7 +301,8 @@ It is written when that live advance takes place, so an update loaded during a
 replay shows only after the replay has ended.
 
 ``UPDATE_COUNT``: bits 15:0 count ratio updates, bits 31:16 symbols skipped by
-the denominator floor.
+the denominator floor, whether or not the loop is enabled or a packet has
+started.
 
 ``REPLAY_COUNT``: bits 15:0 count replays started, bits 31:16 replay requests
 dropped.
@@ -298,17 +311,19 @@ dropped.
 bits 31:16 decisions dropped at a full FIFO (both streams).
 
 Counters saturate at 0xFFFF. Writing 1 to ``CLEAR`` bit 0 clears all six
-counters. A core reset sets all six to 0.
+counters, and ``CLEAR`` reads 0. A core reset sets all six to 0.
 
 With ``CONTROL`` bit 4 set, a read of a counter register returns its two
 counters and clears them in the core cycle in which the read takes place. A
 counter that is cleared, by such a read or by ``CLEAR``, starts again from the
 events of that cycle (0 or 1, or 0 to 2 for the dropped decisions of both
 streams), whatever its count was, so the next read returns them. Every event
-is then returned by exactly one read, unless a counter saturates between two
-reads, in which case the read returns 0xFFFF and the excess is lost. Software
-that keeps totals adds up the reads. With bit 4 at 0 a read leaves the counters
-as they are.
+is then returned by exactly one read, with two exceptions. If a counter
+saturates between two reads, the read returns 0xFFFF and the excess is lost.
+A counter read that a port reset cuts after it has reached the core clears the
+counters but returns nothing, so its events are lost. Software that keeps
+totals adds up the reads. With bit 4 at 0 a read leaves the counters as they
+are.
 
 Releases up to 1.4 have no read-to-clear. There a counter that is cleared by
 ``CLEAR`` reads 0 afterwards, and an event in the clear's cycle is lost.
@@ -321,12 +336,13 @@ frames symbols by output count: symbol s starts at live output index b(s),
 with b(0) = 0 and b(s+1) = b(s) + the symbol length in effect for s. The
 first beat of every symbol carries ``fftN_first``. Live resampling runs until
 the next packet start, so framing continues after the end of a packet and the
-FFT ignores what it does not need. A new packet start ends any replay at
-once, and clears the loop, the error sum and the replay state. The old
-packet's live resampling ends when the new packet's first word has been
-written, a few cycles after the start strobe. Live beats of the old packet
-decided before that still leave the FFT port, and they can use the zero
-samples with which the packer closed the old packet's last word.
+FFT ignores what it does not need. When the new packet's first word has been
+written (its tenth sample), the packet start ends the old packet's live
+resampling and any replay, and clears the loop, the error sum and the replay
+state. Until then the old packet's live resampling and any replay go on.
+Beats of the old packet, live or replayed, that were advanced before then
+still leave the FFT port, and live ones can use the zero samples with which
+the packer closed the old packet's last word.
 
 A register write that is acknowledged more than 64 cycles before a live
 symbol start takes effect at that symbol start. One acknowledged closer to it
@@ -348,7 +364,10 @@ needs.
 
 Latency: from the last decision of a symbol at the ports to the new ratio in
 use in the timing accumulator, and to the first replayed beat at the FFT port
-with ``fftN_ready`` high, at most 64 cycles each.
+with ``fftN_ready`` high, at most 64 cycles each. A symbol's last decision
+waits while the previous symbol is divided, so the count starts at that
+decision or, if later, at the load of the previous symbol's update (for a
+skipped previous symbol, at its count in ``UPDATE_COUNT``).
 
 .. _overrun:
 
@@ -356,12 +375,16 @@ Buffer capacity and overrun
 ---------------------------
 
 Each chain's replay buffer holds 2,048 words of ten samples. Live resampling
-reads the buffer a few words behind the ADC writes. If the FFT holds ready low,
-live resampling stops and the distance grows by one word every 21.9 cycles on
-average. When the ADC writes come within one word of a word that live
-resampling still needs, live resampling stops, ``STATUS`` bit 0 is set, and
-live traffic restarts at the next packet start. This happens after about
-2,040 words, or 44,600 cycles. 40,000 cycles is the guaranteed limit.
+reads the buffer close behind the ADC writes. At L = 1, while the FFT takes
+every beat, an output at position P (in input samples from the packet's first
+sample) leaves once the word that holds input sample floor(P) + 5 has been
+written. If the FFT holds ready low, live resampling stops and the distance
+grows by one word every 21.9 cycles on average at the nominal ADC rate. When
+the ADC writes come within one word of a word that live resampling still
+needs, live resampling stops, ``STATUS`` bit 0 is set, and live traffic
+restarts at the next packet start. This happens after about 2,040 words, or
+44,600 cycles at the nominal rate. 40,000 cycles is the guaranteed limit at
+the nominal ADC rate or below.
 
 A running replay needs its words from the first tap of its first sample on.
 If the writes come within one word of the oldest word that the replay still
@@ -406,6 +429,17 @@ same macro in one cycle                     the next cycle (invisible at the
                                             ports)
 Decision while the core is in reset         Ignored; no credit is owed
 Decision at a full FIFO                     Dropped and counted
-Register access while the core is in reset  Waits; acknowledged after reset
-Packet start during a replay                Replay ends at once, not counted
+Register access while the core is in reset  Waits; performed and acknowledged
+                                            after reset. An acknowledge in the
+                                            reset's first four ``cfg_clk``
+                                            cycles belongs to an access
+                                            performed before it, whose effect
+                                            the reset clears
+Port reset during a read-to-clear read      If the read has reached the core,
+                                            the counters are cleared and
+                                            nothing is returned, so those
+                                            events are lost
+Packet start during a replay                Replay ends when the new packet's
+                                            first word has been written, not
+                                            counted
 =========================================== ==================================

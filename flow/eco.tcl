@@ -153,10 +153,13 @@ proc eco_mend_hold {setup_margin hold_margin} {
     set hold [get_property $path slack]
     set setup [get_property $pin slack_max]
 
-    # Leave a pin that meets hold where the smallest cell would take its setup margin
-    # The smallest buffer adds about 9 ps at the fast corner and 22 ps at the slow one.
-    if {$hold >= 0.0 && $setup < $setup_margin + 25.0} {
-      eco_grow_hold $pin $setup_margin $hold_margin
+    # Leave a pin where the smallest cell would take its setup margin
+    # The smallest buffer adds about 9 ps at the fast corner and 22 ps at the slow one. A pin that
+    # meets hold grows a cell on its path, and one that misses it is balanced below.
+    if {$setup < $setup_margin + 25.0} {
+      if {$hold >= 0.0} {
+        eco_grow_hold $pin $setup_margin $hold_margin
+      }
       continue
     }
     lassign [[$block findInst [get_full_name [$pin instance]]] getLocation] x y
@@ -258,6 +261,97 @@ proc eco_trim_hold {setup_margin hold_margin} {
   puts "eco: $swaps hold cells on late paths took a lower threshold voltage"
 }
 
+# Balance setup and hold on a path whose window is narrower than both margins
+# A decision input needs about 40 ps of delay at the fast corner for hold, and each delay cell
+# costs about 2.5 times its fast delay at the slow corner, so some windows are only a few ps wide
+# and a whole buffer overshoots. Each single-load buffer or delay cell between the port or
+# register and the pin tries every size and threshold voltage of the ladder, and the swap that
+# raises the lesser of the two slacks most is kept, until none does.
+proc eco_balance {pin} {
+  set ladder {}
+  foreach size {2 3 4 4f} {
+    foreach flavour {SL L R} {
+      lappend ladder BUFx${size}_ASAP7_75t_$flavour
+    }
+  }
+  foreach size {1 2 3 4} {
+    foreach flavour {SL L R} {
+      lappend ladder HB${size}xp67_ASAP7_75t_$flavour
+    }
+  }
+  set cells {}
+  set path [find_timing_paths -path_delay min -corner fast -to $pin]
+  foreach point [get_property $path points] {
+    set output [get_property $point pin]
+    if {[get_property $output is_port] || [get_property $output direction] ne "output"} {
+      continue
+    }
+    set inst [$output instance]
+    if {![regexp {^(eco_)?hold|^input} [get_full_name $inst]]
+        || [lsearch -exact $ladder [get_property [get_property $inst cell] name]] < 0
+        || [llength [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]] != 1} {
+      continue
+    }
+    lappend cells $inst
+  }
+  if {$cells eq {}} {
+    return
+  }
+  set start_setup [get_property $pin slack_max]
+  set start_hold [get_property $pin slack_min]
+  set score [expr {min($start_setup, $start_hold)}]
+  unset_dont_use {HB*xp67_ASAP7*}
+  for {set step 0} {$step < 12} {incr step} {
+    set best {}
+    foreach inst $cells {
+      set master [get_property [get_property $inst cell] name]
+      foreach other $ladder {
+        if {$other eq $master} {
+          continue
+        }
+        replace_cell $inst $other
+        set trial [expr {min([get_property $pin slack_max], [get_property $pin slack_min])}]
+        if {$trial > $score + 0.05} {
+          set score $trial
+          set best [list $inst $other]
+        }
+      }
+      replace_cell $inst $master
+    }
+    if {$best eq {}} {
+      break
+    }
+    replace_cell {*}$best
+  }
+  set_dont_use {HB*xp67_ASAP7*}
+  puts [format "eco: %s balanced from setup %.1f ps and hold %.1f ps to setup %.1f ps and hold %.1f ps" \
+    [get_full_name $pin] $start_setup $start_hold [get_property $pin slack_max] [get_property $pin slack_min]]
+}
+
+# Balance every pin that misses the setup margin with hold cells on its path, or the hold margin
+# where a buffer would take its setup margin
+proc eco_balance_windows {setup_margin hold_margin} {
+  set pins [dict create]
+  foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin -group_path_count 400 \
+      -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port] && [get_property $pin slack_max] < $setup_margin + 25.0} {
+      dict set pins [get_full_name $pin] $pin
+    }
+  }
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin -group_path_count 400 \
+      -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port] && [get_property $pin slack_min] < $hold_margin + 10.0} {
+      dict set pins [get_full_name $pin] $pin
+    }
+  }
+  puts "eco: [dict size $pins] pins with a narrow window to balance"
+  dict for {name pin} $pins {
+    eco_balance $pin
+  }
+}
+
 # Record each instance's master and place
 proc eco_snapshot {} {
   set state [dict create]
@@ -332,6 +426,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # each pin takes the least that mends it.
   eco_mend_hold $setup_margin 3.0
   eco_trim_hold $setup_margin 3.0
+  eco_balance_windows $setup_margin 3.0
 
   # Legalise the changed cells only
   set changed {}

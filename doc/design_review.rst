@@ -13,7 +13,9 @@ are the points that the records of release 1.2 left open; release 1.3 covers
 them. The review of release 1.3 for the spare cells gave its own cases S1 to
 S5 (not those of the first review), and T1 to T4 are the open points of
 release 1.3 that release 1.4 takes up. The review of the first plan of ECO 1,
-the metal-only change of release 1.5, gave E1 to E8.
+the metal-only change of release 1.5, gave E1 to E8. The verification of
+release 1.5 at its ports gave the design faults F1 to F4 and the weak checks
+C1 and C2, which release 1.6 mends.
 
 The last column names the test or run that covers each case. Bench runs are
 named by their plusargs (``test=workload``), and the reset bench by its top
@@ -327,3 +329,48 @@ E8    An event tapped at its driver would reroute  minor    New loads join branc
                                                             that reaches the update counter, is used with every changed net
 ===== ============================================ ======== ======================================== =====================================
 
+Verification of release 1.5
+---------------------------
+
+===== ============================================ ======== ======================================== =====================================
+Case  Failing case                                 Severity Fix                                      Covered by
+===== ============================================ ======== ======================================== =====================================
+F1    At L = 1 with the ADC valid in every cycle,  serious  A flop set by the load (``decide_wait``  ``test=replay_point``: 20 replays,
+      replays left after live outputs u, u+1 and            in ``sct_nco``) holds live advances for  each right after live output u - 1
+      u+2, which use r' (``UPDATE_INDEX`` 895 with          the three decision cycles.               (12 errors on release 1.5)
+      897 live outputs before the replay). The              ``UPDATE_INDEX`` is still the first live
+      accumulator takes the replay four cycles              advance after the load
+      after the load, and live advances went ahead
+      in between
+F2    A replay overtaken while ready was low for   serious  The live guard selects the live word on  ``test=replay_overtaken``: ``STATUS``
+      2,500 cycles left ``STATUS`` at 0x1 and no            a registered flag that also covers that  0x4, one overtaken replay, live
+      live beat until the next packet. In the               cycle. Packet start and replay start     output resumes at u (``STATUS`` 0x1
+      cycle after the replay's end the live guard           load the settle count in the restart     on release 1.5)
+      compared the write pointer with the window            cycle, and the replay guard has no such
+      word, which still held the replay's oldest            gap
+      word
+F3    At L = 1 with ``MIDDLE`` one below           serious  The candidate record, its valid bit and  ``test=middle_last`` at lengths 41,
+      ``SYMBOL_LENGTH`` (lengths 40 to 69), a               the prepare and decide stages take this  67 and 320 (12 errors on release 1.5)
+      replay sent the symbol before its candidate,          advance's own position when both events
+      2N samples early, and a packet's first                come together. Length and middle come
+      symbol was never requested. The middle and            from the accumulator's record
+      the end came in one advance, and the
+      candidate took the previous symbol's record
+F4    ECO 1's read-to-clear flip-flop              serious  Read-to-clear is in the RTL, and         the scan shift check with the
+      (``spare_053_flop_1``) kept SE and SI on its          ``route-10`` is laid out from it.        used-spare rule (``make scan-shift``)
+      tie net and was on no chain, so the clear             Synthesis and the stitching stage put    on ``route-10``
+      logic behind ``CONTROL`` bit 4 lost its               that flip-flop on a chain like every
+      stuck-at coverage                                     other: 15,250 of 15,273 flip-flops in 16
+                                                            chains
+C1    The reset testbench judged ``cfg_ack`` only  serious  The check judges from the 5th            ``sct_reset_tb`` ``cfg_ack`` monitor:
+      while a core reset was low and from 8                 ``cfg_clk`` cycle of every core reset,   ``test=sweep_core`` judges 107
+      ``core_clk`` edges plus 4 ``cfg_clk`` cycles          the allowance that the Interface         minimum-length resets, and fails on a
+      after its assertion (25.7 ns), so no                  specification states, until the first    port that holds its acknowledge one
+      minimum-length core reset (11.4 ns) was               acknowledge after the release. The read  cycle longer
+      judged                                                and write expectations are split at the
+                                                            same cycle
+C2    The scan shift check set every spare         serious  Only unused spares stay aside. A used    ``make scan-shift-selftest`` (a used
+      flip-flop aside, used ones included, so the           spare flip-flop must be on a chain, and  spare flip-flop off the chains must
+      flip-flop of F4 passed                                each one that is not is named            fail); release 1.5's netlist with its
+                                                                                                     used list fails
+===== ============================================ ======== ======================================== =====================================

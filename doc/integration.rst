@@ -10,18 +10,20 @@ This page gives what you need to place the block, connect it and time it at
 the top. The ports and registers themselves are specified in the Interface
 specification.
 
+The layout of release 1.6 is ``route-10``, made by the flow from the RTL in
+the floorplan of ``route-9``, the layout of releases 1.4 and 1.5. The outline,
+the pins, the macro placement and the power grid are unchanged. The cells,
+their places and routes, the netlist and the GDS are new, so the base masks
+of releases 1.4 and 1.5 do not serve release 1.6. One netlist and one GDS
+serve both grades, as speed bins of one part, and so do the hand-off views,
+except the function-mode constraints and the arcs tables, which exist once per
+grade.
+
 Each figure names the run that measured it, with the run names of the Runs
-document. The layout of release 1.4 is ``route-9``, which was closed at 666 ps.
-Its one netlist and one GDS are signed off at both grades, as speed bins of one
-part. The 1.40 GHz grade (``core_clk`` period 714 ps) was signed off in
-``signoff-11`` and the 1.50 GHz grade (666 ps) in ``signoff-12``. Both are
-whole sign-off runs on ``route-9`` and both ended in SIGNOFF PASS. The other
-figures come from the flow's own measurements of ``route-9``. Where a figure
-depends on the grade, both values are given. The hand-off views serve both
-grades, except the function-mode constraints and the arcs tables, which exist
-once per grade. Release 1.5 is ``route-9`` changed in its metal layers alone by
-ECO 1 (see `ECO 1 (release 1.5)`_). The figures of the other sections are
-``route-9``'s.
+document. Where a figure depends on the grade, both values are given. Figures
+that name ``route-9`` or its whole sign-off runs, ``signoff-11`` (1.40 GHz,
+``core_clk`` period 714 ps) and ``signoff-12`` (1.50 GHz, 666 ps), were
+measured on the layout of releases 1.4 and 1.5.
 
 Outline and pins
 ----------------
@@ -48,8 +50,8 @@ register port, which is why the north and south pins all stand east of x =
                      south, M5: clocks, resets, scan, cfg_*  (x 313.64 to 372.25)
 
 Every signal pin is a 0.024 x 0.24 um shape at the die edge, on the layer's
-48 nm track grid. Positions are from the final DEF of ``route-9`` (unchanged
-since ``route-4``), in um from the south-west corner.
+48 nm track grid. Positions are those of ``route-10`` (unchanged since
+``route-4``), in um from the south-west corner.
 
 ====== ===== ============================================ ================= =======
 Edge   Layer Ports, in order along the edge               Span              Pitch
@@ -374,16 +376,16 @@ Scan
 
 ``scan_en`` high shifts every chain and opens every clock gate, the gates of
 the replay buffer macros included. In function mode it must be low. Chain k
-runs from ``scan_in[k]`` to ``scan_out[k]``. The chains were stitched by
-location in the placement of ``route-9``, and the scan shift check passed on
-its final netlist: all 16 chains, 15,271 flip-flops shifted in, read back and
-shifted out, the 196 spare flip-flops set aside (``release-5``).
+runs from ``scan_in[k]`` to ``scan_out[k]``. The chains are stitched by
+location in the placement of ``route-10``. Chains 0 to 14 take the ``core_clk``
+flip-flops in vertical stripes from west to east, and chain 15 takes the
+``cfg_clk`` ones.
 
 ======== ============ ======================== ==================================
 Chains   Clock        Flip-flops               Shift
 ======== ============ ======================== ==================================
-0 to 10  ``core_clk`` 1,013 each               inverts the pattern (QN, odd length)
-11 to 14 ``core_clk`` 1,012 each               does not invert (QN, even length)
+0 to 4   ``core_clk`` 1,012 each               does not invert (QN, even length)
+5 to 14  ``core_clk`` 1,011 each               inverts the pattern (QN, odd length)
 15       ``cfg_clk``  80                       does not invert
 ======== ============ ======================== ==================================
 
@@ -391,9 +393,10 @@ In shift the macros see every edge, and their enable, write and address
 inputs come from the function logic as in function mode, so the contents of
 the replay buffer are undefined after a scan load.
 
-The chains hold 15,271 of the 15,294 flip-flops (``route-9``). The other 23
+The chains hold 15,250 of the 15,273 flip-flops (``route-10``). The other 23
 are the asynchronous flip-flops of the reset synchronizers, which are in no
-chain. Shift runs at 100 MHz, a 10 ns period on both clocks
+chain. The 196 spare flip-flops are on no chain either, since release 1.6
+uses none of them. Shift runs at 100 MHz, a 10 ns period on both clocks
 (``constraints/sct_shift.sdc``), at either grade, with ``scan_en`` held high
 and the same port shares as function mode, so ``scan_in`` and ``scan_out``
 have 5 ns outside. Shift mode met setup with 3.30 ns of slack at SS and hold
@@ -442,14 +445,19 @@ fails on any change to a cell, its place, fill, taps, the power grid or any
 other net. It compares the new GDS with the released one on every layer but
 M1 to M7 and V1 to V6. A spare flip-flop that the change clocks adds a sink
 to a leaf of the clock tree, which that change must list as an exception to
-the frozen tree. A spare used by a change is no longer counted as free by
-the spare check, which must then set that change's spares aside.
+the frozen tree. It must also connect the flip-flop's scan enable to
+``scan_en`` and splice it into a chain of its clock, because the scan shift
+check holds a used spare flip-flop to the chains like every other flip-flop.
+A spare used by a change is no longer counted as free by the spare check,
+which must then set that change's spares aside. Release 1.6 uses none of the
+2,058 spares.
 
-ECO 1 (release 1.5)
--------------------
+Read-to-clear counters
+----------------------
 
-ECO 1 makes the block's counters clear on read. It is made on the spare cells
-of ``route-9`` in the metal layers alone (``eco-1``). Software sees the
+The block's counters can be cleared on read. Release 1.6 has this function in
+its RTL and layout, and release 1.5 made the same function on the spare cells
+of ``route-9``, in the metal layers alone (``eco-1``). Software sees the
 following (Interface specification, Registers and Conflicts):
 
 * ``CONTROL`` bit 4 (reset 0) selects read-to-clear. With it set, a read of
@@ -462,57 +470,20 @@ following (Interface specification, Registers and Conflicts):
 * A counter that is cleared, by a read or by ``CLEAR``, starts again from the
   events of the clearing cycle, which the next read returns. Release 1.4 loses
   the events of a ``CLEAR``'s cycle.
-* ``ID`` bits 15:8 read the metal revision, 0x01 (0x00 up to release 1.4), so
-  ``ID`` reads 0x5C70_0101. Read it to tell the two layouts apart before you
-  set bit 4.
+* ``ID`` bits 15:8 read the layout revision, 0x02 in release 1.6 (0x01 in
+  release 1.5 and 0x00 up to release 1.4), so ``ID`` reads 0x5C70_0201. Read
+  it to tell the layouts apart before you set bit 4, which releases up to 1.4
+  do not have.
 
-Only M1 to M7 and V1 to V6 changed. Every other layer of the GDS is identical
-to that of ``route-9`` (0 differences on 18 base layers), so the base masks of
-release 1.4 are reused. The cells and their places, the pins, the outline, the
-power grid and the scan chains are those of ``route-9``, so the abstract's
-footprint and pins and the port budgets above still hold. The clock tree gains
-one sink. The flip-flop that holds bit 4 is a spare, clocked from a leaf of the
-register file's gated clock, and 195 spare flip-flops stay unclocked.
+The flip-flop that holds bit 4 is an ordinary flip-flop of the design, on a
+scan chain like every other.
 
-The netlist (``74cadf78b684...``), the parasitics and the timing views are new.
-``make eco1-views`` writes them for ECO 1's layout against the timing folders
-of both grades' whole sign-off runs, and ``make eco1-check-views`` reads them
-back. Both hold the layout's files, which the flow's rules would otherwise
-rebuild from synthesis.
-
-ECO 1 uses 28 of the 2,058 spares, 27 gates and one flip-flop, from modules
-046, 049, 050, 053, 054 and 057 next to the register file. Module 050, on the
-counters' clear tree, gave 11 of its 21 spares and module 053 gave 7. The other
-2,030 stay free for later changes, 1,148 of them (1,037 gates and 111
-flip-flops) in the 56 modules of the east column. The list of used spares is
-``build/eco1/layout/metal_eco_changes.tsv``, and the spare check judges the
-listed spares as design cells.
-
-The change was timed through every changed net at both grades and corners
-(``eco-1``). The thinnest changed path, from a dropped-decision strobe to
-``decision_drop_count[1]``, keeps 56.45 ps of setup at SS at 1.40 GHz and
-8.45 ps at 1.50 GHz. The design's worst paths are still those of ``route-9``,
-with the same slack: 53.21 ps (1.40 GHz) and 5.31 ps (1.50 GHz) of setup at SS
-and 3.02 ps of hold at FF. No hold cell was added. The whole sign-off runs of
-release 1.5 are ``signoff-13`` (1.40 GHz) and ``signoff-14`` (1.50 GHz).
-
-You rebuild release 1.5 on top of ``route-9``, which stays in ``build/sct``
-(``make build/sct/final.gds`` rebuilds it). The ECO's targets write into
-``build/eco1`` alone:
-
-.. code-block:: sh
-
-   make eco1-src eco1-synth eco1-layout eco1-timing
-   make signoff
-
-``eco1-src`` patches copies of the RTL, testbenches and model, ``eco1-synth``
-synthesizes the patched RTL, ``eco1-layout`` applies the netlist patch to the
-metal layers of ``route-9`` and ``eco1-timing`` extracts the result and times
-the change. ``make signoff`` makes ``route-9`` up to its GDS, then ECO 1 on it
-in the same way, signs off both grades of ECO 1 side by side and runs the
-project's own checks on its layout. ``make signoff-base`` signs off ``route-9``
-alone. The release run ``release-6`` rebuilds release 1.5 this way from a clean
-checkout.
+``make signoff`` rebuilds ``route-10`` up to its GDS and signs off both grades
+side by side, with the project's own checks on the same layout. ECO 1's
+patches, make rules and sign-off configurations (``eco/``,
+``signoff/sct_eco1.toml``, ``signoff/sct_eco1_1500.toml`` and
+``signoff/sct.layout_eco1.toml``) stay in the tree outside the build and CI.
+They run at commit 89f0bbd, which rebuilds release 1.5.
 
 Timing the block at the top
 ---------------------------
@@ -573,11 +544,12 @@ Hand-off views
 ``build/sct/views``. ``MANIFEST`` there lists each view with its run, source
 and SHA-256 checksum, and ``make check_views`` reads the views back against the
 RTL ports and the final DEF. Before you use a set of views, check that the
-netlist's checksum in its ``MANIFEST`` is that of the layout you integrate
-(``route-9``: ``983e8ee503a8...``, ECO 1 on ``route-9``: ``74cadf78b684...``).
-Release 1.3 is ``route-8`` (``ef19626160e0...``), release 1.2 is ``route-7``
-(``a376a69ad49a...``), release 1.1 is ``route-6`` (``835b16a3c0da...``) and
-release 1.0 is ``route-5`` (``1fff5c5386c9...``). ``make views`` compares each
+netlist's checksum in its ``MANIFEST`` is that of the layout you integrate.
+Release 1.5 is ECO 1 on ``route-9`` (``74cadf78b684...``), release 1.4 is
+``route-9`` (``983e8ee503a8...``), release 1.3 is ``route-8``
+(``ef19626160e0...``), release 1.2 is ``route-7`` (``a376a69ad49a...``),
+release 1.1 is ``route-6`` (``835b16a3c0da...``) and release 1.0 is
+``route-5`` (``1fff5c5386c9...``). ``make views`` compares each
 grade against its own sign-off timing folder, which ``SIGNOFF_TIMING`` names
 for 1.40 GHz and ``SIGNOFF_TIMING_1500`` for 1.50 GHz.
 

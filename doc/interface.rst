@@ -208,8 +208,8 @@ that ``MIDDLE`` stays below ``SYMBOL_LENGTH`` after each.
 ======= ================== ====== ============== ===================================
 Address Name               Access Reset          Takes effect
 ======= ================== ====== ============== ===================================
-0x00    ``ID``             RO     0x5C70_RRLL    (RR is the metal revision, LL is
-                                                 LANES)
+0x00    ``ID``             RO     0x5C70_RRLL    (RR is the layout revision, LL
+                                                 is LANES)
 0x01    ``CONTROL``        RW     0x0000_000F    bits 0-1 at the estimator's next
                                                  symbol, bits 2-3 at the next live
                                                  symbol start, bit 4 immediately
@@ -241,7 +241,7 @@ Bit  Function
 2    Loop enable. When 0, a closed symbol updates neither the ratio nor the
      error sum.
 3    Replay enable. When 0, no replay is requested.
-4    Read-to-clear (ECO 1). When 1, a read of ``UPDATE_COUNT``,
+4    Read-to-clear, from release 1.5. When 1, a read of ``UPDATE_COUNT``,
      ``REPLAY_COUNT`` or ``EVENT_COUNT`` clears the register's two counters.
      Reset 0.
 ==== ====================================================================
@@ -249,9 +249,9 @@ Bit  Function
 Releases up to 1.4 have no bit 4. It reads 0 there and ignores writes.
 
 ``ID`` bits 31:16 read 0x5C70 and bits 7:0 the lane count (LANES). Bits 15:8
-read the metal revision, which counts the metal-only changes made on the same
-base layers: 0x00 up to release 1.4 and 0x01 from ECO 1 (release 1.5). Read it
-to tell the layouts apart.
+read the layout revision, which counts the revisions of the block's layout:
+0x00 up to release 1.4, 0x01 in release 1.5 and 0x02 in release 1.6, which
+therefore reads 0x5C70_0201. Read it to tell the layouts apart.
 
 A stream whose bit is 0 still delivers decisions, closes symbols and receives
 credits. Its decisions are left out of the sums.

@@ -2,14 +2,28 @@ Test plan
 =========
 
 ``sct`` is verified at its ports by two testbenches of the top module. The
-main testbench (``tb/sct_tb.sv``) checks the function bit-exact against the
-model, and the reset testbench (``tb/sct_reset_tb.sv``) checks the resets, the
-register port and the credits. A third testbench (``tb/sct_macro_clock_tb.sv``)
-runs the main one and also watches the replay buffer macros' pins (see Checks
-beside the testbenches). Each run is one entry of plusargs and is named
-after it (``test=traffic``). A run prints its progress and passes when its last
-line is ``BENCH PASS``, with no ``BENCH FAIL``, error or failed assertion
-before it.
+main testbench (``sct_tb``) checks the function bit-exact against the model,
+and the reset testbench (``sct_reset_tb``) checks the resets, the register
+port and the credits. A third testbench (``sct_macro_clock_tb``) runs the main
+one and also watches the replay buffer macros' pins (see Checks beside the
+testbenches).
+
+The testbench files in ``tb/`` are kept as released with release 1.4. The
+tests and expectations added since then stand in one patch per testbench,
+``tests/bench/sct_tb.patch`` and ``tests/bench/sct_reset_tb.patch``, and
+``make bench-src`` applies them to copies in ``build/bench/tb``. Every run of
+this plan uses those copies. The design description (``design.json``) and the
+sign-off configurations name them, and ``make bench``, ``make sim`` and the
+other targets that simulate write them first. The macro clock testbench has no
+patch, because it takes the main testbench from the same folder. A change to a
+testbench goes into its patch, written with ``diff -u`` against the file in
+``tb/``.
+
+Each run is one entry of plusargs and is named after it (``test=traffic``).
+The main testbench also takes a comma-separated list of tests after
+``+test=`` and runs each of them from its own power-on, with its own
+watchdog. A run prints its progress and passes when its last line is
+``BENCH PASS``, with no ``BENCH FAIL``, error or failed assertion before it.
 
 The sign-off command runs the testbenches in Verilator, the main one in its
 bench and gate-level checks and all three in the coverage and mutant checks.
@@ -19,17 +33,35 @@ bench and gate-level checks and all three in the coverage and mutant checks.
 Running a case
 --------------
 
-You build the reset testbench as the sign-off command does and run one case
-with the core clock period added last:
+You write the patched copies, build the reset testbench in Verilator and run
+one case with the core clock period added last:
 
 .. code-block:: sh
 
-   verilator --binary --timing --x-initial unique --x-assign unique \
+   make bench-src
+   verilator --binary --timing -Wno-fatal --x-initial unique --x-assign unique \
        --timescale 1ns/1ps --top-module sct_reset_tb -o bench \
        $(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
        tb/ICGx1_ASAP7_75t_R.sv models/ICGx8DC_ASAP7_75t_R.sv tb/fakeram7_256x256.sv \
-       tb/sct_reset_tb.sv
+       build/bench/tb/sct_reset_tb.sv
    obj_dir/bench +test=first_cycle +period_ns=0.714
+
+The main testbench is built in the same way from its reference package and
+its own file, and reads its data from ``tests/cases``, so run it from the top
+of the repository:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal --x-initial unique --x-assign unique \
+       --timescale 1ns/1ps --top-module sct_tb -o bench \
+       $(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
+       tb/ICGx1_ASAP7_75t_R.sv models/ICGx8DC_ASAP7_75t_R.sv tb/fakeram7_256x256.sv \
+       build/bench/tb/sct_ref_pkg.sv build/bench/tb/sct_tb.sv
+   obj_dir/bench +test=replay_point,middle_last +period_ns=0.714
+
+``-Wno-fatal`` keeps Verilator's warnings on the testbenches (widths and
+delays) from stopping the build. Both builds write ``obj_dir``, so build one
+testbench at a time or give each a folder of its own with ``--Mdir``.
 
 For a random start state, add ``+verilator+rand+reset+2 +verilator+seed+N``.
 ``+order=together``, ``core_first`` or ``port_first`` selects the power-up
@@ -45,31 +77,52 @@ reached yet (9 of 20 Verilator seeds stopped at 0 ns that way).
 Main testbench
 --------------
 
-============================================== ============================================================
-Run                                            Checks
-============================================== ============================================================
-``test=workload``                              Sustained workload at the nominal rates with 5,120-sample
-                                               symbols, replays, and the figures of the goals
-``test=loop``                                  Resampling, loop updates and replays on short symbols, with
-                                               ratio steps across 2.0, against the model
-``test=stress +seed=N``                        Random back-pressure, credits, stream masks and register
-                                               writes in mid-symbol (seeds 1 to 3, seed 2 with ``cfg_clk``
-                                               at 5.03 ns)
-``test=overrun``                               Ready held low for 40,000 cycles without loss, then long
-                                               enough to overtake a replay and lap live traffic
-``test=latency``                               The directed worst case of the ratio and replay latencies
-                                               (``tests/cases/latency_worst.txt``)
-``test=framing``                               Packets, stream masks and symbol lengths that change around
-                                               pending decisions and replays
-``test=closes``                                Symbols that close back to back, the second while the first
-                                               one's replay runs
-``test=reset``                                 Reset values and register map, a core reset in mid-traffic
-                                               with a read waiting, a core reset with the clock gates
-                                               closed, decisions in a core reset, each reset in each cycle
-                                               of a write, both resets in each order, and a replay from the
-                                               padding after a core reset
-``test=reset +seed=2 +verilator+rand+reset+2`` The same from a random start state in Verilator
-============================================== ============================================================
+============================================================= ==========================================================
+Run                                                           Checks
+============================================================= ==========================================================
+``test=workload``                                             Sustained workload at the nominal rates with 5,120-sample
+                                                              symbols, replays, and the figures of the goals
+``test=loop``                                                 Resampling, loop updates and replays on short symbols,
+                                                              with ratio steps across 2.0, against the model
+``test=stress +seed=N``                                       Random back-pressure, credits, stream masks and register
+                                                              writes in mid-symbol (seeds 1 to 3, seed 2 with
+                                                              ``cfg_clk`` at 5.03 ns)
+``test=overrun``                                              Ready held low for 40,000 cycles without loss, then long
+                                                              enough to overtake a replay and lap live traffic
+``test=latency``                                              The directed worst case of the ratio and replay latencies
+                                                              (``tests/cases/latency_worst.txt``)
+``test=framing``                                              Packets, stream masks and symbol lengths that change
+                                                              around pending decisions and replays
+``test=closes``                                               Symbols that close back to back, the second while the
+                                                              first one's replay runs
+``test=reset``                                                Reset values and register map, a core reset in mid-traffic
+                                                              with a read waiting, a core reset with the clock gates
+                                                              closed, decisions in a core reset, each reset in each
+                                                              cycle of a write, both resets in each order, and a replay
+                                                              from the padding after a core reset
+``test=reset +seed=2 +verilator+rand+reset+2``                The same from a random start state in Verilator
+``test=read_clear,replay_point,replay_overtaken,middle_last`` The four tests below in turn, each from its own power-on.
+                                                              Sign-off runs them as one entry, because its design check
+                                                              takes at most 12 runs of the main testbench.
+``test=read_clear``                                           Read-to-clear counters: the reads of each counter
+                                                              register, added up, against the events caused at the ports
+                                                              (see Read-to-clear counters)
+``test=replay_point``                                         ``SYMBOL_LENGTH`` 128 with the ADC valid in every cycle,
+                                                              and 20 updates, each starting a replay, whose last
+                                                              decisions fall at each of the ten sample positions of a
+                                                              word twice. Every replay must leave right after live
+                                                              output u - 1 (u read in ``UPDATE_INDEX``) on both chains.
+``test=replay_overtaken``                                     A replay of a 5,120-sample symbol whose first word is
+                                                              close to being overwritten, overtaken while ready is held
+                                                              low for 2,500 cycles at the nominal ADC rate. ``STATUS``
+                                                              must read 0x4 and ``EVENT_COUNT`` one overtaken replay,
+                                                              and live output must resume at u, bit-exact.
+``test=middle_last``                                          ``MIDDLE`` = ``SYMBOL_LENGTH`` - 1 at lengths 41, 67 and
+                                                              320, with the ADC valid in every cycle and five updates
+                                                              per packet that each start a replay. The first symbol of
+                                                              each packet must be requested, and every replay must carry
+                                                              the candidate's own samples from P'(0).
+============================================================= ==========================================================
 
 Reset testbench
 ---------------
@@ -124,12 +177,19 @@ Port             Check in every cycle
                  input and ``fftN_first`` at each symbol start.
 ADC input        A packet start during a core reset starts nothing (no beat, ``STATUS`` bit 2 low).
                  Decisions during a core reset return no credit and change no counter.
-``cfg_ack``      Low from the 4th cycle of a port reset, and after it until a new request. Low while the
-                 core is in reset, once the assertion has crossed (8 ``core_clk`` edges and 4 ``cfg_clk``
-                 cycles). Rises only on a request, falls only after it, and ``cfg_rdata`` holds while it is
-                 high.
-Registers        Every read against the expected value. Where a reset cuts an access, either the old or the
-                 new value is accepted, and the next read settles which.
+``cfg_ack``      Low from the 4th cycle of a port reset, and after it until a new request. Low from the 5th
+                 ``cfg_clk`` cycle of a core reset (the cycle of the assertion is the first) until the
+                 first acknowledge driven after the release, so a minimum-length core reset, which has
+                 ended by then, is judged after its release. Rises only on a request, falls only after it,
+                 and ``cfg_rdata`` holds while it is high. Each run prints how many core resets and
+                 ``cfg_clk`` cycles it judged.
+Registers        Every read against the expected value. Where a core reset meets an access, the cycle of
+                 its acknowledge decides. An acknowledge before the reset or in its first four ``cfg_clk``
+                 cycles is of an access performed before the reset: a read returns the value from before
+                 it, and the reset clears a write. A later one is of an access performed after the release:
+                 a read returns the value after the reset, and a write takes effect. Where a port reset
+                 cuts a write, either the old or the new value is accepted, and the next read settles
+                 which.
 ================ ==========================================================================================
 
 Reset cases
@@ -166,7 +226,9 @@ ends"                                                           around the end o
                                                                 start and decisions on the first credits.
 "each reset's minimum      every run                            Each reset is sampled low at exactly 16 ``core_clk``
 length"                                                         edges or 4 ``cfg_clk`` edges, unless a case names a
-                                                                longer one.
+                                                                longer one. The ``cfg_ack`` check judges the
+                                                                minimum-length core resets too (107 of them in
+                                                                ``test=sweep_core``).
 "at that length, alone and the sweeps, ``test=traffic``,        Alone in ``test=sweep_core`` and ``test=sweep_cfg``,
 together"                  ``test=power_up``                    together in ``test=sweep_both``, in ``test=traffic``
                                                                 (four orders) and at power-up.
@@ -180,6 +242,63 @@ transfer between clocks"                                        request, the ack
                                                                 core reset released in each cycle of the request's
                                                                 crossing.
 ========================== ==================================== ======================================================
+
+Replay and scan rules
+---------------------
+
+The rules below have runs of their own. The three replay runs are tests of
+the main testbench's last entry. The scan rule is held by the scan shift check
+on the final netlist, which ``make signoff`` runs with the project's other
+checks.
+
++----------------------------------+--------------------------------+----------------------------------------------------------+
+| Rule                             | Runs                           | Checks                                                   |
++==================================+================================+==========================================================+
+| Replay beats leave the FFT port  | main ``test=replay_point``     | With the ADC valid in every cycle, live advances come in |
+| right after the live beats that  |                                | bursts, so some updates load just before one. The last   |
+| were decided before the load and |                                | decisions of the 20 updates fall twice at each of the    |
+| right before live output u       |                                | ten sample positions of a word. The first beat of every  |
+| (Specification, Update point and |                                | replay must follow live output u - 1 on both chains,     |
+| Replay)                          |                                | with u read in ``UPDATE_INDEX``, and every beat must     |
+|                                  |                                | match the reference.                                     |
++----------------------------------+--------------------------------+----------------------------------------------------------+
+| An overtaken replay ends at the  | main ``test=replay_overtaken`` | A replay of a 5,120-sample symbol starts with its first  |
+| next beat boundary and is        | and ``test=overrun``           | word close to being overwritten, and ready is held low   |
+| counted, and live resampling     |                                | on both chains for 2,500 cycles after its 10th beat, at  |
+| resumes from where it stopped.   |                                | the nominal ADC rate. The replay must end early and be   |
+| Live resampling stops only when  |                                | counted once in ``EVENT_COUNT``, ``STATUS`` must read    |
+| the writes come within one word  |                                | 0x4, and live output must resume at u, bit-exact.        |
+| of a word that it still needs    |                                | ``test=overrun`` holds ready low for 40,000 cycles,      |
+| (Interface specification, Buffer |                                | which must not set ``STATUS`` bit 0, and then long       |
+| capacity and overrun;            |                                | enough to lap live traffic, which must set it.           |
+| Specification, Replay)           |                                |                                                          |
++----------------------------------+--------------------------------+----------------------------------------------------------+
+| ``MIDDLE`` is any multiple of L  | main ``test=middle_last``      | ``MIDDLE`` = ``SYMBOL_LENGTH`` - 1 at lengths 41, 67 and |
+| below ``SYMBOL_LENGTH``          |                                | 320, so that a symbol's middle comes at its last         |
+| (Interface specification,        |                                | advance. Each packet's first update has the first symbol |
+| Registers), and mid(s) and P'(0) |                                | as its candidate and must request it. Every replay must  |
+| follow from it (Specification,   |                                | carry the candidate's own samples from P'(0).            |
+| Framing and Replay)              |                                |                                                          |
++----------------------------------+--------------------------------+----------------------------------------------------------+
+| Full scan (requirements). Only   | ``make scan-shift`` on the     | Every scan flip-flop of the netlist must be in the chain |
+| the asynchronous flip-flops of   | final netlist, and its         | file once, and every chain must shift a pattern in, read |
+| the reset synchronizers stay out | self-test                      | it back and shift it out. Unused spare flip-flops are    |
+| of the chains.                   |                                | set aside and must be on no chain. A spare flip-flop     |
+|                                  |                                | that a change uses, named in that change's list of used  |
+|                                  |                                | spares, is held to the chains like any other flip-flop.  |
+|                                  |                                | ``make scan-shift-selftest`` lists a spare flip-flop     |
+|                                  |                                | that is off the chains and must fail with "used spare    |
+|                                  |                                | flop spare_selftest_flop is in no chain".                |
++----------------------------------+--------------------------------+----------------------------------------------------------+
+
+On release 1.5's RTL, ``test=replay_point`` fails with 12 errors, such as
+"replay of symbol 6 leaves after 933 live outputs, expected right after live
+output 931", ``test=replay_overtaken`` fails with "no live beat in 3,500 cycles
+after the stall, STATUS 0x00000001", and ``test=middle_last`` fails with 12
+errors (no replay of the first symbol, and sample mismatches). On release
+1.5's netlist with its list of used spares, the scan shift check fails with
+"used spare flop spare_053_flop_1 is in no chain". Release 1.6 uses no spare
+cell, so the check sets every spare flip-flop of its netlist aside.
 
 Checks beside the testbenches
 -----------------------------
@@ -202,10 +321,9 @@ clocks its macro in every cycle, which the testbench cannot see at the
 ports. The self-test holds the gate of one macro of each chain open and passes
 only when the check fails.
 
-The macro clock testbench (``tb/sct_macro_clock_tb.sv``, top
-``sct_macro_clock_tb``) runs the main testbench with a monitor bound into
-every replay buffer macro, in the sign-off command's coverage and mutant
-checks. Its runs are ``test=closes``, ``test=overrun`` and ``test=reset``, the
+The macro clock testbench (``sct_macro_clock_tb``) runs the main testbench
+with a monitor bound into every replay buffer macro, in the sign-off command's
+coverage and mutant checks. Its runs are ``test=closes``, ``test=overrun`` and ``test=reset``, the
 last also from a random start. In every cycle it holds each macro's enable and
 clock edge to the clocking rule of the Specification (Buffer): at most one
 write and one read per chain, writes in word order from word 0 after a reset,
@@ -227,35 +345,16 @@ on a sign-off mutant folder's netlist, with the draw's macro gate mutants.
 A case that fails on the design stays in the testbench and is listed, with its
 reason, among the open sign-off items (``signoff/pending``).
 
-Read-to-clear counters (ECO 1)
-------------------------------
+Read-to-clear counters
+----------------------
 
-ECO 1, the change of release 1.5, adds read-to-clear for the three counter
-registers (``CONTROL`` bit 4), lets a cleared counter keep the events of its
-clearing cycle and reads the metal revision 0x01 in ``ID`` bits 15:8 (Interface
-specification, Registers and Conflicts). Its testbench change is the patch
-``eco/eco1/tb.patch`` on ``tb/sct_tb.sv`` and ``tb/sct_reset_tb.sv``.
-``make eco1-src`` applies it, with the RTL and model patches, to copies in
-``build/eco1/src``. The files in ``tb/`` stay as released, so release 1.4 is
-still verified with them. The macro clock testbench is not patched, because it
-takes the main testbench from the same folder.
-
-ECO 1's sign-off configurations run the patched copies: the main testbench's
-11 runs and ``test=read_clear`` (design description ``eco/eco1/design.json``),
-the reset testbench's 12 runs and the macro clock testbench's 4.
-``make eco1-bench`` runs the main testbench as sign-off does. To run one case,
-build from ECO 1's file list and the patched testbench (the main testbench
-needs ``-Wno-fatal``):
-
-.. code-block:: sh
-
-   make eco1-src
-   verilator --binary --timing -Wno-fatal --x-initial unique --x-assign unique \
-       --timescale 1ns/1ps --top-module sct_tb -o bench \
-       $(python3 -c "import json; print(' '.join(json.load(open('eco/eco1/design.json'))['files']))") \
-       tb/ICGx1_ASAP7_75t_R.sv models/ICGx8DC_ASAP7_75t_R.sv tb/fakeram7_256x256.sv \
-       build/eco1/src/tb/sct_ref_pkg.sv build/eco1/src/tb/sct_tb.sv
-   obj_dir/bench +test=read_clear +period_ns=0.714
+With ``CONTROL`` bit 4 set, a read of ``UPDATE_COUNT``, ``REPLAY_COUNT`` or
+``EVENT_COUNT`` returns the register's two counters and clears them, and a
+counter that is cleared, by such a read or by ``CLEAR``, starts again from the
+events of its clearing cycle (Interface specification, Registers and
+Conflicts). ``test=read_clear`` of the main testbench checks both. It runs in
+the main testbench's last entry, and you run it alone with
+``+test=read_clear`` as in Running a case.
 
 Read-to-clear run
 ~~~~~~~~~~~~~~~~~
@@ -277,7 +376,7 @@ The traffic is also quiet around the ``CLEAR`` and before the saturating read,
 because the split of events across either would otherwise be unknown. The run
 goes through these steps, on 320-sample symbols:
 
-1. After power-on, ``ID`` reads 0x5C70_0101, ``CONTROL`` 0x0000_000F (bit 4
+1. After power-on, ``ID`` reads 0x5C70_0201, ``CONTROL`` 0x0000_000F (bit 4
    resets to 0) and every counter 0. ``CONTROL`` written with 0x1F reads 0x1F,
    and written with 0xF reads 0xF.
 2. With bit 4 at 0, 4 skips and 3 dropped decisions are caused and every
@@ -316,69 +415,38 @@ The sum check catches a counter that loses the event of a clearing read only
 where events are dense. Every back-to-back read of step 5 meets a dropped
 decision, and reads meet skips often enough in practice. An update, a replay
 start, a dropped request or an overtake meets a read only by chance, because
-the cycle in which a read lands cannot be placed. A copy of the patched RTL
+the cycle in which a read lands cannot be placed. A copy of the RTL
 that restarts the update counter at 0 instead of at its cycle's events passes
 the run. The two counters of a register share one clear, so a fault in the
 clear itself shows through the skips and drops, but a lost update, replay
 start, dropped request or overtake at a read is not caught. The netlists are
-held to the patched RTL by the equivalence proofs of ``eco-1``, so this gap
-concerns the RTL alone. Two decisions dropped in one cycle are not driven on
-purpose either, because the testbench fills one FIFO at a time.
+held to the RTL by the equivalence checks, so this gap concerns the RTL
+alone. Two decisions dropped in one cycle are not driven on purpose either,
+because the testbench fills one FIFO at a time. On release 1.4, which has no
+read-to-clear, the run fails at the ``ID`` read and then at the first sum
+(Design review, E1).
 
-Changed expectations
-~~~~~~~~~~~~~~~~~~~~
+Counter reads in the other runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both patched testbenches expect ``ID`` 0x5C70_0101 and a ``CONTROL`` mask of
+Both patched testbenches expect ``ID`` 0x5C70_0201 and a ``CONTROL`` mask of
 0x1F. In the main testbench every read of a counter register goes through one
 task. While the programmed ``CONTROL`` has bit 4 set, the task adds the reads
 up and returns the counts since the last reset or ``CLEAR``. With bit 4 at 0
-it returns the read itself, so the released runs check what they checked
-before. In the reset testbench a read of ``UPDATE_COUNT`` or ``EVENT_COUNT``
+it returns the read itself, so a run that leaves bit 4 at 0 checks each read
+as it is. In the reset testbench a read of ``UPDATE_COUNT`` or ``EVENT_COUNT``
 clears that register's expected count when the expected ``CONTROL`` has bit 4
-set. Its random ``CONTROL`` writes may now set bit 4, and ``CONTROL`` is read
+set. Its random ``CONTROL`` writes may set bit 4, and ``CONTROL`` is read
 before the counters, so an uncertain bit 4 is settled before a counter is
 read. Where a random write leaves bit 4 set before ``test=registers`` reaches
 its counters, the reads clear them and the ``CLEAR`` check that follows
 compares zeros.
 
-Each set of testbenches fails on the other design where ECO 1 changed the
-expectation:
-
-=========== ====================================== ========================================================
-Testbenches On release 1.4                         On ECO 1
-=========== ====================================== ========================================================
-Released    Pass.                                  Main testbench: ``test=workload`` fails on ``ID``, and
-                                                   both ``test=reset`` runs on ``ID`` and on ``CONTROL``
-                                                   reading 0x1F after a write of ones. Reset testbench:
-                                                   every run fails on ``ID``. ``test=registers``,
-                                                   ``test=traffic`` and ``test=in_reset`` also fail on
-                                                   ``CONTROL`` bit 4, and ``test=registers`` and
-                                                   ``test=in_reset`` on counters that a read cleared after
-                                                   a random ``CONTROL`` write had left bit 4 set (this
-                                                   depends on the random values). Macro clock testbench:
-                                                   both ``test=reset`` runs fail. Every other run passes.
-Patched     ``test=read_clear`` fails (below).     Every run of the three testbenches passes (28), in
-            ``test=workload``, both ``test=reset`` Verilator and in the simulator.
-            runs and every reset testbench run
-            fail only on the expectations of
-            ``ID`` and ``CONTROL``. Every other
-            run passes.
-=========== ====================================== ========================================================
-
-On release 1.4, ``test=read_clear`` fails first at the ``ID`` read after
-power-on (cycle 139, 0x5C70_0001 read against 0x5C70_0101), then on the
-read-back of ``CONTROL`` bit 4 and on the second read of step 3, which still
-finds the counts. The first sum fails at cycle 3,192 (about 2.3 us), where the
-``UPDATE_COUNT`` reads add up to more than the events. The run stops at the
-testbench's limit of 12 errors at 5.6 us.
-
 Conflict cases
-~~~~~~~~~~~~~~
+--------------
 
 The table gives each case of the Interface specification (Conflicts) with the
-runs that cover it. ``test=read_clear`` runs on ECO 1 alone. The other runs
-cover both releases, the released testbenches on release 1.4 and the patched
-ones on ECO 1.
+runs that cover it.
 
 +-----------------------------+--------------------------------------+------------------------------------------------------+
 | Case                        | Runs                                 | Coverage                                             |
@@ -396,15 +464,13 @@ ones on ECO 1.
 |                             |                                      | branch, which step 5 exercises. The ``CLEAR`` writes |
 |                             |                                      | of main ``test=reset`` and of ``sct_reset_tb``       |
 |                             |                                      | ``test=registers`` and ``test=credits`` are quiet    |
-|                             |                                      | too, so release 1.4's lost event is not covered      |
-|                             |                                      | either.                                              |
+|                             |                                      | too.                                                 |
 +-----------------------------+--------------------------------------+------------------------------------------------------+
 | Counter read with           | ``test=read_clear``                  | The sums after step 5 and at the end. Every          |
 | ``CONTROL`` bit 4 set and   |                                      | back-to-back read during the 1,500 drops meets one,  |
 | event in one cycle          |                                      | and reads meet skips in practice. An update, a       |
 |                             |                                      | replay start, a dropped request or an overtake meets |
-|                             |                                      | a read only by chance. Release 1.4 has no            |
-|                             |                                      | read-to-clear, and the run fails there.              |
+|                             |                                      | a read only by chance.                               |
 +-----------------------------+--------------------------------------+------------------------------------------------------+
 | Read of a saturated counter | ``test=read_clear``,                 | After 65,635 unread drops the read returns exactly   |
 | with bit 4 set              | ``sct_reset_tb`` ``test=credits``    | 0xFFFF in bits 31:16, the excess is lost and the     |

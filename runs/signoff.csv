@@ -3,40 +3,40 @@ sct,bench_lanes,1
 sct,bench_ratio_latency_cycles,51
 sct,bench_replay_cycles,5173
 sct,bench_replay_latency_cycles,54
-sct,cell_area_um2,15769.5
+sct,cell_area_um2,15589.6
 sct,core_area_um2,91483.1
 sct,die_area_um2,94170.5
 sct,die_aspect,1.5
 sct,excepted_endpoints,396
 sct,exceptions,18
-sct,hold_slack_ns,0.002913
+sct,hold_slack_ns,0.003027
 sct,max_delays_ns,15.714
 sct,period_ns,0.714
-sct,power_mw,73.1016
+sct,power_mw,73.2004
 sct,replay_overhead_cycles,53
-sct,setup_slack_ns,0.052527
-sct,synth_cells,87188
-sct,timed_endpoints,68258
-sct,wire_length_um,1.25394e+06
+sct,setup_slack_ns,0.039548
+sct,synth_cells,85862
+sct,timed_endpoints,68174
+sct,wire_length_um,1.26065e+06
 sct_1500,bench_lanes,1
 sct_1500,bench_ratio_latency_cycles,51
 sct_1500,bench_replay_cycles,5173
 sct_1500,bench_replay_latency_cycles,54
-sct_1500,cell_area_um2,15769.5
+sct_1500,cell_area_um2,15589.6
 sct_1500,core_area_um2,91483.1
 sct_1500,die_area_um2,94170.5
 sct_1500,die_aspect,1.5
 sct_1500,excepted_endpoints,396
 sct_1500,exceptions,18
-sct_1500,hold_slack_ns,0.002913
+sct_1500,hold_slack_ns,0.003027
 sct_1500,max_delays_ns,15.666
 sct_1500,period_ns,0.666
-sct_1500,power_mw,75.3156
+sct_1500,power_mw,75.4207
 sct_1500,replay_overhead_cycles,53
-sct_1500,setup_slack_ns,0.004627
-sct_1500,synth_cells,87188
-sct_1500,timed_endpoints,68258
-sct_1500,wire_length_um,1.25394e+06
+sct_1500,setup_slack_ns,0.004184
+sct_1500,synth_cells,85862
+sct_1500,timed_endpoints,68174
+sct_1500,wire_length_um,1.26065e+06
 sct_eco1,bench_lanes,1
 sct_eco1,bench_ratio_latency_cycles,51
 sct_eco1,bench_replay_cycles,5173

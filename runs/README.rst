@@ -7,22 +7,23 @@ fan-out, before any repair, and does not time hold. The replay buffer macros
 have a typical-only timing view, so every figure that involves them is an
 estimate.
 
-======= ============== ======== ======== ======= ======== ======= ==========
-Run     Stage reached  WNS (ps) TNS (ns) Hold    Overflow DRC     Area (um2)
-======= ============== ======== ======== ======= ======== ======= ==========
-synth-1 synthesis      -220     -420     not run not run  not run 62,547
-place-1 placement      -7.2     -0.010   not run not run  not run 59,714
-route-1 routed         -9.9     -0.019   +5.0    0        0       not run
-route-2 GDS            +24.6    0        +4.9    0        0       59,902
-route-3 GDS            +24.6    0        +4.9    0        0       59,904
-route-4 GDS            +24.6    0        +5.0    0        0       59,904
-route-5 GDS            +2.7     0        +9.0    0        0       59,860
-route-6 GDS            +10.6    0        +7.6    0        0       59,813
-route-7 GDS            +14.7    0        +9.5    0        0       59,394
-route-8 GDS            +4.2     0        +2.9    0        0       59,707
-route-9 GDS            +4.6     0        +2.9    0        0       60,458
-eco-1   GDS            +5.2     0        +3.1    0        0       60,458
-======= ============== ======== ======== ======= ======== ======= ==========
+======== ============== ======== ======== ======= ======== ======= ==========
+Run      Stage reached  WNS (ps) TNS (ns) Hold    Overflow DRC     Area (um2)
+======== ============== ======== ======== ======= ======== ======= ==========
+synth-1  synthesis      -220     -420     not run not run  not run 62,547
+place-1  placement      -7.2     -0.010   not run not run  not run 59,714
+route-1  routed         -9.9     -0.019   +5.0    0        0       not run
+route-2  GDS            +24.6    0        +4.9    0        0       59,902
+route-3  GDS            +24.6    0        +4.9    0        0       59,904
+route-4  GDS            +24.6    0        +5.0    0        0       59,904
+route-5  GDS            +2.7     0        +9.0    0        0       59,860
+route-6  GDS            +10.6    0        +7.6    0        0       59,813
+route-7  GDS            +14.7    0        +9.5    0        0       59,394
+route-8  GDS            +4.2     0        +2.9    0        0       59,707
+route-9  GDS            +4.6     0        +2.9    0        0       60,458
+eco-1    GDS            +5.2     0        +3.1    0        0       60,458
+route-10 GDS            +4.2     0        +3.0    0        0       60,278
+======== ============== ======== ======== ======= ======== ======= ==========
 
 synth-1 is at LANES = 2 and every later run at LANES = 1. The area is the
 cell area plus the macros. From route-2 on, timing and DRC are the sign-off
@@ -30,7 +31,8 @@ command's figures: worst setup at SS and worst hold (FF) in function mode.
 Those of route-4 come from signoff-5, those of route-5 from signoff-6,
 those of route-6 from signoff-7, those of route-7 from signoff-8 and those
 of route-8 from signoff-10 (at 666 ps; signoff-9 judges it at 714 ps), those
-of route-9 from signoff-12 (signoff-11 judges it at 714 ps), the
+of route-9 from signoff-12 (signoff-11 judges it at 714 ps), those of
+route-10 from signoff-16 (signoff-15 judges it at 714 ps), the
 whole runs on each layout; those of route-2 and route-3 from signoff-1 and
 signoff-2.
 
@@ -122,8 +124,8 @@ Records
 * ``release-5.rst``: release 1.4, ``make signoff`` with ``--release`` from a
   clean clone at both grades, the own checks, the views of both grades, and
   release 1.3 against release 1.4
-* ``signoff.csv``: the main figures of ``signoff-11`` (rows ``sct``),
-  ``signoff-12`` (rows ``sct_1500``), ``signoff-13`` (rows ``sct_eco1``) and
+* ``signoff.csv``: the main figures of ``signoff-15`` (rows ``sct``),
+  ``signoff-16`` (rows ``sct_1500``), ``signoff-13`` (rows ``sct_eco1``) and
   ``signoff-14`` (rows ``sct_eco1_1500``), written by ``signoff run
   --record`` for the record check of later whole runs
 * ``eco-1.rst``: release 1.5's ECO 1 on route-9 in the metal layers alone,
@@ -139,3 +141,9 @@ Records
   check of the final netlist, each also seen to fail on a broken copy
 * ``equiv-final-1.rst``: the routed netlist proved equal to the RTL, and the
   proof failing on a changed gate
+* ``route-10.rst``: release 1.6, the layout laid out anew from the mended
+  RTL with read-to-clear, and the ECO's balancing of the decision input
+  windows
+* ``route-10.png``: the final layout of route-10
+* ``signoff-15.rst``: the whole runs on route-10 with ``--record`` at
+  1.40 GHz (signoff-15) and 1.50 GHz (signoff-16), both SIGNOFF PASS

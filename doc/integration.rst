@@ -20,10 +20,13 @@ except the function-mode constraints and the arcs tables, which exist once per
 grade.
 
 Each figure names the run that measured it, with the run names of the Runs
-document. Where a figure depends on the grade, both values are given. Figures
-that name ``route-9`` or its whole sign-off runs, ``signoff-11`` (1.40 GHz,
-``core_clk`` period 714 ps) and ``signoff-12`` (1.50 GHz, 666 ps), were
-measured on the layout of releases 1.4 and 1.5.
+document, or the make target of the own check that measured it. Where a
+figure depends on the grade, both values are given. Figures that name
+``route-10`` or its whole sign-off runs, ``signoff-15`` (1.40 GHz,
+``core_clk`` period 714 ps) and ``signoff-16`` (1.50 GHz, 666 ps), were
+measured on the layout of release 1.6, and so were those of the own checks
+(``make own-checks``, ``make scan-shift``, ``make spare-check``), which ran
+on ``route-10`` beside those two runs.
 
 Outline and pins
 ----------------
@@ -105,35 +108,34 @@ sparser grid feeds fewer points and the block's drop rises.
 
 The requirements allow a static drop of 2% of the supply per rail, divided
 between the levels because their drops add. Power and drop were analysed on
-``route-9`` at each grade, with every feed point at an ideal supply and the
+``route-10`` at each grade, with every feed point at an ideal supply and the
 power of the workload run at the typical corner (0.70 V).
 
 ============================ ===================== =====================
 Figure                       1.40 GHz              1.50 GHz
-                             (``signoff-11``)      (``signoff-12``)
+                             (``signoff-15``)      (``signoff-16``)
 ============================ ===================== =====================
-Block power, workload run    73.1 mW               75.3 mW
+Block power, workload run    73.2 mW               75.4 mW
 Power of the macros          43.2 mW               43.3 mW
-Static drop on VDD           3.57 mV, 0.51%        3.83 mV, 0.55%
-Static drop on VSS           4.30 mV, 0.62%        4.61 mV, 0.66%
-Left to the top's grid, VDD  1.49%, 10.4 mV        1.45%, 10.2 mV
-Left to the top's grid, VSS  1.38%, 9.7 mV         1.34%, 9.4 mV
+Static drop on VDD           5.42 mV, 0.77%        5.81 mV, 0.83%
+Static drop on VSS           5.66 mV, 0.81%        6.07 mV, 0.87%
+Left to the top's grid, VDD  1.23%, 8.6 mV         1.17%, 8.2 mV
+Left to the top's grid, VSS  1.19%, 8.3 mV         1.13%, 7.9 mV
 ============================ ===================== =====================
 
 Your grid, package and supply must therefore stay within these shares from
 the source to the feed points, at the block's current at the grade that you
-ship. VSS sets the tighter bound: 1.38% at 1.40 GHz and 1.34% at 1.50 GHz. A
+ship. VSS sets the tighter bound, 1.19% at 1.40 GHz and 1.13% at 1.50 GHz. A
 part that is binned at 1.50 GHz needs the 1.50 GHz shares.
 
 The macros' 43.2 mW (43.3 mW at 1.50 GHz) holds the allowance of 2.5 mW per
 macro that the IR analysis takes for each of them (40.0 mW). The rest is their
 leakage, their gated clock edges and their pins' switching. Release 1.0, with
 the macro clocks ungated, drew 132.3 mW, 102.8 mW of it in the macros. The
-largest drops sit at single strong clock buffers: on VSS at the trunk buffer
-``clkbuf_2_0__f_core_clk`` (244.4, 120.4) um and on VDD at a leaf buffer at
-(84.0, 133.7) um. In release 1.3 four such buffers shared one 5.4 um rail
-segment and set 1.03% on VSS. The tree stage now keeps strong clock cells
-apart on their rails (``route-9``).
+largest drop on both rails sits at one strong clock buffer, the leaf buffer
+``clkbuf_leaf_1_core_clk`` at (172.1, 116.9) um (``signoff-15``,
+``signoff-16``). The tree stage keeps strong clock cells apart on their
+rails, because two of them on one 5.4 um rail segment add their currents.
 
 The workload run is that of the locked testbench at each grade's clock. It
 feeds the ADC 32 samples in 70 cycles, which is 640 Msps at 714 ps but
@@ -147,23 +149,23 @@ Clocks
 
 Both clock pins are on the south edge, and each tree starts right there. The
 late arrival of the rising edge at the block's sinks, counted from the clock
-pin, was measured on the final layout of ``route-9`` by ``flow/measure.tcl``
-(in ps). The arrivals do not depend on the period, so they hold at both
-grades. The same trees serve shift mode.
+pin, was measured on the final layout of ``route-10`` by ``make own-checks``
+with ``flow/measure.tcl`` (in ps). The arrivals do not depend on the period,
+so they hold at both grades. The same trees serve shift mode.
 
 ========== ====== ============= ========== ============= ==========
 Clock      Corner Earliest sink Earliest   Mean of all   Latest
                                 register   sinks         register
 ========== ====== ============= ========== ============= ==========
-core_clk   SS     225.0 (macro) 259.0      277.3         299.3
-core_clk   FF     152.6 (macro) 168.5      186.0         206.2
-cfg_clk    SS     60.0          60.0       60.6          61.0
-cfg_clk    FF     35.9          35.9       36.5          36.9
+core_clk   SS     237.7 (macro) 276.7      288.5         314.9
+core_clk   FF     169.1 (macro) 184.5      196.3         218.4
+cfg_clk    SS     62.5          62.5       63.1          63.6
+cfg_clk    FF     37.8          37.8       38.6          39.4
 ========== ====== ============= ========== ============= ==========
 
-``core_clk`` reaches 15,211 registers and 16 macros, ``cfg_clk`` 83 registers.
-The register skew of ``core_clk`` is 40.3 ps at SS and 37.7 ps at FF
-(``route-9``). The 196 spare flip-flops are not clocked.
+``core_clk`` reaches 15,190 registers and 16 macros, ``cfg_clk`` 83 registers.
+The register skew of ``core_clk`` is 38.2 ps at SS and 33.9 ps at FF
+(``make own-checks``). The 196 spare flip-flops are not clocked.
 
 Each macro is clocked through a clock gate of its own (ICGx8DC) at the mouth
 of its pin channel, so the macro sees an edge only in a cycle in which it is
@@ -173,39 +175,41 @@ high. The figures above are taken at the macro clock pins, behind the gates.
 The port budgets count from the register nearest the mean clock arrival, which
 sign-off picks at each corner. The sign-off command takes each register's
 arrival midway between early and late, which is why its mean lies below the
-late arrivals above. Means and reference registers are those of ``signoff-11``
-and ``signoff-12``, which agree at every corner.
+late arrivals above. Means and reference registers are those of ``signoff-15``
+and ``signoff-16``, which agree at every corner.
 
 ========== ====== ============ ===========================================
 Clock      Corner Mean arrival Reference register
 ========== ====== ============ ===========================================
-core_clk   SS     259.9 ps     ``g_stream[1].u_decision.g_entry[3].stored[35]``
-core_clk   TT     204.2 ps     ``g_stream[1].u_decision.g_entry[1].stored[44]``
-core_clk   FF     176.0 ps     ``u_estimator.g_stream[1].tone_weight_c[13]``
-cfg_clk    SS     55.3 ps      ``u_cfg_port.cfg_rdata[25]``
-cfg_clk    TT     41.0 ps      ``u_cfg_port.u_core_ready_sync.q``
-cfg_clk    FF     33.7 ps      ``u_cfg_port.u_core_ready_sync.meta``
+core_clk   SS     269.3 ps     ``u_estimator.lower_d[38]``
+core_clk   TT     213.3 ps     ``u_estimator.remainder[7]``
+core_clk   FF     185.1 ps     ``g_stream[1].u_decision.g_entry[3].stored[29]``
+cfg_clk    SS     58.0 ps      ``u_cfg_port.cfg_rdata[30]``
+cfg_clk    TT     43.3 ps      ``u_cfg_port.cfg_rdata[24]``
+cfg_clk    FF     35.8 ps      ``u_cfg_port.cfg_rdata[14]``
 ========== ====== ============ ===========================================
 
 Balance your tree so that the registers that exchange data with the block see
 the edge when the block's registers do on average. In other words, give the
-block's clock pin an insertion delay of 260 ps at SS and 176 ps at FF for
-``core_clk``, and 55 ps and 34 ps for ``cfg_clk``, at either grade. For
-``core_clk`` that is 10.5 ps (SS) and 8.5 ps (FF) less than in release 1.3, so
-rebalance a top that was built for release 1.3. An error in this balance moves
-straight into one side of every port budget. On ``route-9`` the 292 port
-registers of ``core_clk`` lie within 23.8 ps of the mean at SS and 18.3 ps at
-FF (the ADC capture registers of chain 0 are the latest), and the 75 of
-``cfg_clk`` within 0.5 ps (``signoff-11``, ``signoff-12``).
+block's clock pin an insertion delay of 269 ps at SS and 185 ps at FF for
+``core_clk``, and 58 ps and 36 ps for ``cfg_clk``, at either grade. That is
+9.4 ps (SS) and 9.1 ps (FF) more than in releases 1.4 and 1.5 for
+``core_clk``, and 2.7 ps and 2.1 ps more for ``cfg_clk``, so rebalance a top
+that was built for those releases. An error in this balance moves straight
+into one side of every port budget. On ``route-10`` the 292 port registers of
+``core_clk`` lie within 30.1 ps of the mean at SS and 19.3 ps at FF (the
+latest is the ADC capture register ``g_chain[1].u_capture.port_sample[9]``),
+and the 75 of ``cfg_clk`` within 0.7 ps (``signoff-15``, ``signoff-16``).
 Sign-off allows 5% of the period, which is 35.7 ps at 1.40 GHz and 33.3 ps at
-1.50 GHz, so that spread is already inside the block's share.
+1.50 GHz, so that spread is inside the block's share, with 3.2 ps to spare at
+1.50 GHz.
 
 Do not balance against the earliest sink. The earliest ``core_clk`` sinks are
 the replay buffer macros, which the tree clocks early on purpose, because the
 macro read is the longest path into the read gather. They lead the earliest
-register by 33.9 ps at SS and 15.9 ps at FF, and the latest macro is still
-ahead of the latest register, by 10.7 ps at the closest (``route-9``). No
-macro pin is on a port path.
+register by 39.0 ps at SS and 15.4 ps at FF, and the latest macro is still
+ahead of the latest register, by 12.3 ps at the closest
+(``make own-checks``). No macro pin is on a port path.
 
 Port budgets
 ------------
@@ -246,18 +250,18 @@ hold at FF. Hold does not depend on the period and is the same at both grades.
 ================== === ============== ============== ==========
 Ports              Dir Setup SS (ps)  Setup SS (ps)  Hold FF
                        1.40 GHz       1.50 GHz       (ps)
-                       ``signoff-11`` ``signoff-12``
+                       ``signoff-15`` ``signoff-16``
 ================== === ============== ============== ==========
-``adcN_*``         in  +57.4          +31.0          +24.0
-``fftN_ready``     in  +60.9          +32.1          +21.7
-``fftN_*``         out +118.6         +89.8          +60.2
-``dmN_*``          in  +52.5          +4.6           +2.9
-``dmN_credit``     out +121.0         +73.1          +38.4
-``cfg_*``          in  +2,347.8       +2,347.8       +12.3
-``cfg_ack``,       out +2,278.7       +2,278.7       +61.5
+``adcN_*``         in  +69.7          +43.3          +24.4
+``fftN_ready``     in  +39.5          +10.7          +32.1
+``fftN_*``         out +126.6         +97.8          +64.0
+``dmN_*``          in  +52.1          +4.2           +3.0
+``dmN_credit``     out +112.4         +64.5          +42.7
+``cfg_*``          in  +2,352.5       +2,352.5       +9.8
+``cfg_ack``,       out +2,277.5       +2,277.5       +59.7
 ``cfg_rdata``
-``scan_in``        in  +75.7          +51.7          +17.3
-``scan_out``       out +54.4          +30.4          +51.3
+``scan_in``        in  +66.7          +42.7          +23.8
+``scan_out``       out +44.1          +20.1          +41.0
 ================== === ============== ============== ==========
 
 The scan rows are those of function mode and give the ``core_clk`` chains 0 to
@@ -270,13 +274,17 @@ come straight from the output FIFO's flip-flops, the credit flip-flop and the
 register port's acknowledge and read data flip-flops.
 
 Because every minimum delay is 0, an input must not change before the block's
-mean clock arrival, and the hold margin at the input pins is 2.9 to 24.0 ps at
+mean clock arrival, and the hold margin at the input pins is 3.0 to 32.1 ps at
 FF. Fix hold on your side of these ports. The decision inputs have the least
-hold margin (2.9 ps at FF) and the least setup margin at SS, 52.5 ps at
-1.40 GHz and 4.6 ps at 1.50 GHz, so keep to their 464 ps. The scan outputs
-come next, with 54.4 ps of setup at 1.40 GHz and 30.4 ps at 1.50 GHz. Sign-off
-drives every input with ``BUFx4_ASAP7_75t_R`` and loads every output with
-4 fF, so a weaker driver or a heavier load needs its own timing.
+hold margin (3.0 ps at FF) and at 1.50 GHz the least setup margin, 4.2 ps at
+SS (52.1 ps at 1.40 GHz), so keep to their 464 ps. At 1.40 GHz
+``fftN_ready`` has the least setup margin, 39.5 ps on its path to the output
+FIFO's count (10.7 ps at 1.50 GHz), because the decision inputs gain the
+whole 48 ps of the longer period and ``fftN_ready`` only 60% of it. The scan
+outputs come next, with 44.1 ps of setup at 1.40 GHz and 20.1 ps at
+1.50 GHz. Sign-off drives every input with ``BUFx4_ASAP7_75t_R`` and loads
+every output with 4 fF, so a weaker driver or a heavier load needs its own
+timing.
 
 Resets
 ------
@@ -400,9 +408,15 @@ uses none of them. Shift runs at 100 MHz, a 10 ns period on both clocks
 (``constraints/sct_shift.sdc``), at either grade, with ``scan_en`` held high
 and the same port shares as function mode, so ``scan_in`` and ``scan_out``
 have 5 ns outside. Shift mode met setup with 3.30 ns of slack at SS and hold
-with 2.9 ps at FF (``signoff-11``, ``signoff-12``). Sign-off holds
+with 3.0 ps at FF (``signoff-15``, ``signoff-16``). Sign-off holds
 ``scan_en`` constant in each mode, so its own switching between shift and
 capture is not timed.
+
+The scan shift check (``make scan-shift``) simulates the final netlist with
+``scan_en`` high. It shifts a pattern into the 16 chains, reads the state of
+each of the 15,250 flip-flops and shifts the pattern out again. On
+``route-10`` every chain held and returned the pattern, with the inversion
+that the table gives.
 
 Spare cells
 -----------
@@ -427,15 +441,15 @@ Tie                 ``TIELOx1``                           1          98
 The modules stand on a staggered grid, four lines 19.6 um apart over the band
 between the macro rows and sixteen lines 15.4 um apart over the east column,
 so that every point of the standard-cell rows lies within 20 um of a complete
-module (17.8 um at the farthest on ``route-9``) and the east column, with the
-register port, register file, synchronizers, decision FIFOs, replay control
-and loop filter, has twice the band's density. The instances are named
-``spare_<module>_<role>`` (``spare_053_nand_0``), and a query for
-``spare_*`` finds them all. Every input of a spare, the flip-flops' clock,
-data and scan inputs included, is tied low through its own module's tie
-cell on the net ``spare_<module>_tie_net``, and every output is open. The
-spare flip-flops are on no scan chain and on no clock net, so the scan
-chains and the clock tree are those of the function logic alone.
+module (17.58 um at the farthest on ``route-10``, by ``make spare-check``) and
+the east column, with the register port, register file, synchronizers,
+decision FIFOs, replay control and loop filter, has twice the band's density.
+The instances are named ``spare_<module>_<role>`` (``spare_053_nand_0``), and
+a query for ``spare_*`` finds them all. Every input of a spare, the
+flip-flops' clock, data and scan inputs included, is tied low through its own
+module's tie cell on the net ``spare_<module>_tie_net``, and every output is
+open. The spare flip-flops are on no scan chain and on no clock net, so the
+scan chains and the clock tree are those of the function logic alone.
 
 A metal-only change (``make metal-eco``) takes a netlist patch on the
 released build: it names the spares it uses, the pins it connects and
@@ -507,9 +521,9 @@ clocks, parasitics from the final routes and the block's own constraints:
 * From ``core_rst_n`` a maximum delay of one ``core_clk`` period, and from
   ``cfg_rst_n`` one ``cfg_clk`` period (5 ns), with ``-ignore_clock_latency``
   and no hold check. Each pin reaches only its own synchronizer. The
-  ``core_rst_n`` path inside the block takes about 319 ps at SS, with 389.6 ps
-  of slack at 1.40 GHz and 341.6 ps at 1.50 GHz (``signoff-11``,
-  ``signoff-12``).
+  ``core_rst_n`` path inside the block takes about 355 ps at SS, with 353.3 ps
+  of slack at 1.40 GHz and 305.3 ps at 1.50 GHz (``signoff-15``,
+  ``signoff-16``).
 * The port budgets of the section above, against the register nearest the
   mean clock arrival.
 
@@ -531,11 +545,12 @@ written as a number. They need none of the sign-off command's procedures. Set
 budget from the register of the port's clock that is nearest the mean clock
 arrival, and takes that register's late arrival for maximum delays and its
 early arrival for minimum delays. The hand-off files do the same with numbers,
-and each file's header names the register and its arrivals. The views of
-``route-9`` are read back at both grades, and the worst port of each interface
-read by the views lies within the check's bound of 15 ps of sign-off at each
-grade (``release-5``). The worst port of each interface is in ``arcs_1400.txt``
-and ``arcs_1500.txt``. Other ports were not compared.
+and each file's header names the register and its arrivals. ``make views``
+writes the worst port of each interface, as the views time it, beside
+sign-off's to ``arcs_1400.txt`` and ``arcs_1500.txt``, and ``make check_views``
+holds each of them within 15 ps of sign-off. Other ports are not compared.
+The views of ``route-10`` have not been made and checked yet, so no such
+comparison stands for release 1.6.
 
 Hand-off views
 --------------
@@ -545,13 +560,14 @@ Hand-off views
 and SHA-256 checksum, and ``make check_views`` reads the views back against the
 RTL ports and the final DEF. Before you use a set of views, check that the
 netlist's checksum in its ``MANIFEST`` is that of the layout you integrate.
-Release 1.5 is ECO 1 on ``route-9`` (``74cadf78b684...``), release 1.4 is
-``route-9`` (``983e8ee503a8...``), release 1.3 is ``route-8``
-(``ef19626160e0...``), release 1.2 is ``route-7`` (``a376a69ad49a...``),
-release 1.1 is ``route-6`` (``835b16a3c0da...``) and release 1.0 is
-``route-5`` (``1fff5c5386c9...``). ``make views`` compares each
-grade against its own sign-off timing folder, which ``SIGNOFF_TIMING`` names
-for 1.40 GHz and ``SIGNOFF_TIMING_1500`` for 1.50 GHz.
+Release 1.6 is ``route-10`` (``494ef1d7444b...``), release 1.5 is ECO 1 on
+``route-9`` (``74cadf78b684...``), release 1.4 is ``route-9``
+(``983e8ee503a8...``), release 1.3 is ``route-8`` (``ef19626160e0...``),
+release 1.2 is ``route-7`` (``a376a69ad49a...``), release 1.1 is ``route-6``
+(``835b16a3c0da...``) and release 1.0 is ``route-5`` (``1fff5c5386c9...``).
+``make views`` compares each grade against its own sign-off timing folder,
+which ``SIGNOFF_TIMING`` names for 1.40 GHz and ``SIGNOFF_TIMING_1500`` for
+1.50 GHz.
 
 =================== ====================== ===========================================
 View                File                   Carries

@@ -97,4 +97,5 @@ Not checked here
 
 - The record check compares nothing in a ``--record`` run; the release run
   does that.
-- The layout's views were not made or read back for route-10.
+- The layout's views were made and read back against these runs' timing
+  afterwards (``release-7``).

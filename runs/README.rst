@@ -147,3 +147,6 @@ Records
 * ``route-10.png``: the final layout of route-10
 * ``signoff-15.rst``: the whole runs on route-10 with ``--record`` at
   1.40 GHz (signoff-15) and 1.50 GHz (signoff-16), both SIGNOFF PASS
+* ``release-7.rst``: release 1.6, route-10 rebuilt byte for byte from a clean
+  clone, ``make signoff`` with ``--release`` at both grades, the views, and
+  the new tests and the scan check on release 1.5

@@ -15,7 +15,7 @@ of them):
 
 The layout in ``build/sct`` was the trial build of the same RTL and flow
 files (``route-10``), copied in before the runs; make found it current. Both
-runs took 92 minutes, and all 16 own checks passed beside them. Each run
+runs took 92 minutes, and all 15 own checks passed beside them. Each run
 wrote its 19 figures to ``runs/signoff.csv`` (rows ``sct`` and ``sct_1500``,
 in commit ``33a4a3e``), which later runs compare against.
 

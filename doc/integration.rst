@@ -329,6 +329,13 @@ specification, section Function ports, register port):
 
 Outside a reset, an access takes at most 6 ``cfg_clk`` cycles, from the edge
 that first samples ``cfg_req`` high to the edge that samples ``cfg_ack`` high.
+The first access after a reset can take longer, because the port waits for its
+own reset to end and for the core's ready flag to cross into ``cfg_clk``. Count
+the ``cfg_clk`` rising edges from the release of ``cfg_rst_n`` or
+``core_rst_n`` (the later one, where both were low): a request first sampled at
+the 1st, 2nd or 3rd edge is acknowledged by the 10th edge, that is, the 10th
+edge or an earlier one samples ``cfg_ack`` high. A request first sampled at a
+later edge takes at most 6 cycles.
 
 Streams and decisions
 ---------------------

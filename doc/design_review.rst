@@ -3,9 +3,9 @@ Design review
 
 The plan was reviewed before design work against the requirements alone. Each
 finding below shows a failing case that was worked through the plan. The plan
-was then fixed, and the fix stands in :doc:`specification` and
-:doc:`interface`. A second reading of the fixed plan gave the cases S1 to S5. Release 1.1,
-which gates the clock of every replay buffer macro, was reviewed against the
+was then fixed, and the fix stands in the Specification and the Interface
+specification. A second reading of the fixed plan gave the cases S1 to S5.
+Release 1.1, which gates the clock of every replay buffer macro, was reviewed against the
 released design (P1 to P4), and the review of release 1.0 gave the findings
 V1 to V5. The review of release 1.1 gave W1 to W4, which release 1.2 fixes.
 The review of release 1.2 for the 1.50 GHz grade gave G1 to G6, and O1 to O4
@@ -122,7 +122,7 @@ P3    The first power targets passed a design with serious  Targets of 45 mW for
                                                                                                      (``macro-clock-1``)
 P4    A gate with another test enable or without   serious  The macro gates keep the block's rules:  own checks ``scan-shift`` and
       the reset term would break the documented             test enable ``scan_en``, enable ORed     ``fourstate-final`` on the 1.1
-      behaviour in shift and reset, and no                  with the registered reset. The macro's   netlist, :doc:`interface`
+      behaviour in shift and reset, and no                  with the registered reset. The macro's   netlist, Interface specification
       sign-off check would see it                           enable and write inputs are unchanged
 ===== ============================================ ======== ======================================== =====================================
 

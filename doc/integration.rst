@@ -222,21 +222,29 @@ what is left of the period after that share and the 21 ps setup uncertainty,
 for the path between the pin and its first or last register. Both are given in
 ps at each grade's period.
 
-================== === ======== ======== ======== ======== ========
-Ports              Dir Outside  Outside  Inside   Outside  Inside
-                       share    (714 ps) (714 ps) (666 ps) (666 ps)
-================== === ======== ======== ======== ======== ========
-``adcN_*``         in  45%      321.3    371.7    299.7    345.3
-``fftN_ready``     in  40%      285.6    407.4    266.4    378.6
-``fftN_*``         out 40%      285.6    407.4    266.4    378.6
-``dmN_*``          in  464 ps   464.1    228.9    464.0    181.0
-``dmN_credit``     out 464 ps   464.1    228.9    464.0    181.0
-``cfg_*``          in  50%      2,500    2,479    2,500    2,479
-``cfg_ack``,       out 50%      2,500    2,479    2,500    2,479
-``cfg_rdata``
-``scan_in``        in  50%      357.0    336.0    333.0    312.0
-``scan_out``       out 50%      357.0    336.0    333.0    312.0
-================== === ======== ======== ======== ======== ========
++--------------------+-----+----------+----------+----------+----------+----------+
+| Ports              | Dir | Outside  | Outside  | Inside   | Outside  | Inside   |
+|                    |     | share    | (714 ps) | (714 ps) | (666 ps) | (666 ps) |
++====================+=====+==========+==========+==========+==========+==========+
+| ``adcN_*``         | in  | 45%      | 321.3    | 371.7    | 299.7    | 345.3    |
++--------------------+-----+----------+----------+----------+----------+----------+
+| ``fftN_ready``     | in  | 40%      | 285.6    | 407.4    | 266.4    | 378.6    |
++--------------------+-----+----------+----------+----------+----------+----------+
+| ``fftN_*``         | out | 40%      | 285.6    | 407.4    | 266.4    | 378.6    |
++--------------------+-----+----------+----------+----------+----------+----------+
+| ``dmN_*``          | in  | 464 ps   | 464.1    | 228.9    | 464.0    | 181.0    |
++--------------------+-----+----------+----------+----------+----------+----------+
+| ``dmN_credit``     | out | 464 ps   | 464.1    | 228.9    | 464.0    | 181.0    |
++--------------------+-----+----------+----------+----------+----------+----------+
+| ``cfg_*``          | in  | 50%      | 2,500    | 2,479    | 2,500    | 2,479    |
++--------------------+-----+----------+----------+----------+----------+----------+
+| ``cfg_ack``,       | out | 50%      | 2,500    | 2,479    | 2,500    | 2,479    |
+| ``cfg_rdata``      |     |          |          |          |          |          |
++--------------------+-----+----------+----------+----------+----------+----------+
+| ``scan_in``        | in  | 50%      | 357.0    | 336.0    | 333.0    | 312.0    |
++--------------------+-----+----------+----------+----------+----------+----------+
+| ``scan_out``       | out | 50%      | 357.0    | 336.0    | 333.0    | 312.0    |
++--------------------+-----+----------+----------+----------+----------+----------+
 
 The ADC, FFT and scan shares scale with the period, because the logic on the
 other side runs on the same clock. The demapper's share does not, because it
@@ -247,22 +255,30 @@ decision ports keep 47.9 ps less inside the block at 1.50 GHz.
 The slacks below are the worst of each group, setup at SS at each grade and
 hold at FF. Hold does not depend on the period and is the same at both grades.
 
-================== === ============== ============== ==========
-Ports              Dir Setup SS (ps)  Setup SS (ps)  Hold FF
-                       1.40 GHz       1.50 GHz       (ps)
-                       ``signoff-15`` ``signoff-16``
-================== === ============== ============== ==========
-``adcN_*``         in  +69.7          +43.3          +24.4
-``fftN_ready``     in  +39.5          +10.7          +32.1
-``fftN_*``         out +126.6         +97.8          +64.0
-``dmN_*``          in  +52.1          +4.2           +3.0
-``dmN_credit``     out +112.4         +64.5          +42.7
-``cfg_*``          in  +2,352.5       +2,352.5       +9.8
-``cfg_ack``,       out +2,277.5       +2,277.5       +59.7
-``cfg_rdata``
-``scan_in``        in  +66.7          +42.7          +23.8
-``scan_out``       out +44.1          +20.1          +41.0
-================== === ============== ============== ==========
++--------------------+-----+----------------+----------------+------------+
+| Ports              | Dir | Setup SS (ps)  | Setup SS (ps)  | Hold FF    |
+|                    |     | 1.40 GHz       | 1.50 GHz       | (ps)       |
+|                    |     | ``signoff-15`` | ``signoff-16`` |            |
++====================+=====+================+================+============+
+| ``adcN_*``         | in  | +69.7          | +43.3          | +24.4      |
++--------------------+-----+----------------+----------------+------------+
+| ``fftN_ready``     | in  | +39.5          | +10.7          | +32.1      |
++--------------------+-----+----------------+----------------+------------+
+| ``fftN_*``         | out | +126.6         | +97.8          | +64.0      |
++--------------------+-----+----------------+----------------+------------+
+| ``dmN_*``          | in  | +52.1          | +4.2           | +3.0       |
++--------------------+-----+----------------+----------------+------------+
+| ``dmN_credit``     | out | +112.4         | +64.5          | +42.7      |
++--------------------+-----+----------------+----------------+------------+
+| ``cfg_*``          | in  | +2,352.5       | +2,352.5       | +9.8       |
++--------------------+-----+----------------+----------------+------------+
+| ``cfg_ack``,       | out | +2,277.5       | +2,277.5       | +59.7      |
+| ``cfg_rdata``      |     |                |                |            |
++--------------------+-----+----------------+----------------+------------+
+| ``scan_in``        | in  | +66.7          | +42.7          | +23.8      |
++--------------------+-----+----------------+----------------+------------+
+| ``scan_out``       | out | +44.1          | +20.1          | +41.0      |
++--------------------+-----+----------------+----------------+------------+
 
 The scan rows are those of function mode and give the ``core_clk`` chains 0 to
 14. Chain 15 has 50% of ``cfg_clk`` outside, as the register port has. The

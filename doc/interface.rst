@@ -6,7 +6,7 @@ of a 2x2 Wi-Fi 7 client from the ADC grid to the FFT grid and tracks the
 sampling clock from the demapper's decisions. This document gives everything
 that is seen at the ports and registers, fully enough to verify the block from
 it. The arithmetic that produces the samples and the timing updates is in
-:doc:`specification`.
+the Specification.
 
 ``LANES`` (L) is the number of resampler lanes per chain. The delivered build
 has L = 1, frozen at RTL freeze (see the README).
@@ -109,9 +109,9 @@ beats of a chain are in the resampler's pipeline and output FIFO, besides the
 one on the port.
 
 At the nominal ADC rate or below, ready may be held low for up to 40,000
-cycles without loss of live samples (see :ref:`overrun`). During a replay,
-ready low for more than about 60 cycles can let the ADC writes overtake the
-replay, which then ends early.
+cycles without loss of live samples (see section Buffer capacity and
+overrun). During a replay, ready low for more than about 60 cycles can let the
+ADC writes overtake the replay, which then ends early.
 
 Demapper decisions (north edge, ``core_clk``)
 
@@ -402,51 +402,65 @@ length.
 Conflicts
 ---------
 
-=========================================== ==================================
-Case                                        Outcome
-=========================================== ==================================
-Register write while the core updates the   The core's status registers are
-same register                               read only; no conflict
-Counter clear (``CLEAR``) and event in one  Counter restarts at that cycle's
-cycle                                       events (0 to 2), which the next
-                                            read returns. Up to release 1.4:
-                                            counter reads 0, events lost
-Counter read with ``CONTROL`` bit 4 set and The read returns the count before
-event in one cycle                          the event, and the counter
-                                            restarts at that cycle's events.
-                                            Up to release 1.4: no read-to-clear
-Read of a saturated counter with bit 4 set  Returns 0xFFFF, and the counter
-                                            restarts at that cycle's events.
-                                            Events beyond 0xFFFF since the last
-                                            read are lost
-Core reset in the cycle of a counter read   Every counter and bit 4 are 0
-or of a ``CLEAR``                           after the reset, whatever the
-                                            events. The access is handled
-                                            as one made while the core is in
-                                            reset (below)
-Overrun and W1C clear of STATUS bit 0 in    Bit stays set
-one cycle
-Register write near a live symbol start     Applied at that or the next
-                                            symbol start (free)
-Replay request while a replay runs          Dropped and counted
-Two updates before a replay request is      Each update is compared with the
-served                                      candidate in turn
-ADC write and replay or live read on the    Write wins; the read retries in
-same macro in one cycle                     the next cycle (invisible at the
-                                            ports)
-Decision while the core is in reset         Ignored; no credit is owed
-Decision at a full FIFO                     Dropped and counted
-Register access while the core is in reset  Waits; performed and acknowledged
-                                            after reset. An acknowledge in the
-                                            reset's first four ``cfg_clk``
-                                            cycles belongs to an access
-                                            performed before it, whose effect
-                                            the reset clears
-Port reset during a read-to-clear read      If the read has reached the core,
-                                            the counters are cleared and
-                                            nothing is returned, so those
-                                            events are lost
-Packet start during a replay                Replay ends when the new packet's
-                                            first word has been written, not
-                                            counted
-=========================================== ==================================
++---------------------------------------------+-------------------------------------+
+| Case                                        | Outcome                             |
++=============================================+=====================================+
+| Register write while the core updates the   | The core's status registers are     |
+| same register                               | read only; no conflict              |
++---------------------------------------------+-------------------------------------+
+| Counter clear (``CLEAR``) and event in one  | Counter restarts at that cycle's    |
+| cycle                                       | events (0 to 2), which the next     |
+|                                             | read returns. Up to release 1.4:    |
+|                                             | counter reads 0, events lost        |
++---------------------------------------------+-------------------------------------+
+| Counter read with ``CONTROL`` bit 4 set and | The read returns the count before   |
+| event in one cycle                          | the event, and the counter          |
+|                                             | restarts at that cycle's events.    |
+|                                             | Up to release 1.4: no read-to-clear |
++---------------------------------------------+-------------------------------------+
+| Read of a saturated counter with bit 4 set  | Returns 0xFFFF, and the counter     |
+|                                             | restarts at that cycle's events.    |
+|                                             | Events beyond 0xFFFF since the last |
+|                                             | read are lost                       |
++---------------------------------------------+-------------------------------------+
+| Core reset in the cycle of a counter read   | Every counter and bit 4 are 0       |
+| or of a ``CLEAR``                           | after the reset, whatever the       |
+|                                             | events. The access is handled       |
+|                                             | as one made while the core is in    |
+|                                             | reset (below)                       |
++---------------------------------------------+-------------------------------------+
+| Overrun and W1C clear of STATUS bit 0 in    | Bit stays set                       |
+| one cycle                                   |                                     |
++---------------------------------------------+-------------------------------------+
+| Register write near a live symbol start     | Applied at that or the next         |
+|                                             | symbol start (free)                 |
++---------------------------------------------+-------------------------------------+
+| Replay request while a replay runs          | Dropped and counted                 |
++---------------------------------------------+-------------------------------------+
+| Two updates before a replay request is      | Each update is compared with the    |
+| served                                      | candidate in turn                   |
++---------------------------------------------+-------------------------------------+
+| ADC write and replay or live read on the    | Write wins; the read retries in     |
+| same macro in one cycle                     | the next cycle (invisible at the    |
+|                                             | ports)                              |
++---------------------------------------------+-------------------------------------+
+| Decision while the core is in reset         | Ignored; no credit is owed          |
++---------------------------------------------+-------------------------------------+
+| Decision at a full FIFO                     | Dropped and counted                 |
++---------------------------------------------+-------------------------------------+
+| Register access while the core is in reset  | Waits; performed and acknowledged   |
+|                                             | after reset. An acknowledge in the  |
+|                                             | reset's first four ``cfg_clk``      |
+|                                             | cycles belongs to an access         |
+|                                             | performed before it, whose effect   |
+|                                             | the reset clears                    |
++---------------------------------------------+-------------------------------------+
+| Port reset during a read-to-clear read      | If the read has reached the core,   |
+|                                             | the counters are cleared and        |
+|                                             | nothing is returned, so those       |
+|                                             | events are lost                     |
++---------------------------------------------+-------------------------------------+
+| Packet start during a replay                | Replay ends when the new packet's   |
+|                                             | first word has been written, not    |
+|                                             | counted                             |
++---------------------------------------------+-------------------------------------+

@@ -127,38 +127,45 @@ Run                                                           Checks
 Reset testbench
 ---------------
 
-================================== ========================================================================
-Run                                Checks
-================================== ========================================================================
-``test=registers``                 Reset values, masks, read-only and unmapped addresses, counters and
-                                   ``CLEAR``, each reset alone and both in each order, and requests raised
-                                   while the core is in reset
-``test=credits``                   Decision traffic with six core resets in mid-traffic and both resets
-                                   together, decisions during a core reset, one-stream symbols, drops at a
-                                   full FIFO and a saturated drop counter
-``test=traffic``                   Each reset alone and both in four orders while the ADC, the FFT port
-                                   (ready random), the decisions and the register port all carry traffic,
-                                   and a long core reset with a packet start in it
-``test=stall``                     Core resets with the lanes stalled and the ADC idle, so that the clock
-                                   gates are closed, a live overrun, ``STATUS`` bit 0 and its clear by a
-                                   core reset
-``test=sweep_core``,               The core reset, the port reset or both asserted in each ``core_clk``
-``test=sweep_cfg``,                cycle of a write and of a read, from the request to the end of the
-``test=sweep_both``                return to zero, and the next three accesses
-``test=in_reset``                  Every core port offered a transfer in each cycle of a core reset (ready
-                                   random, every beat held, one chain held, both resets), and requests
-                                   raised and dropped inside a port reset
-``test=first_cycle``               Register accesses in the first cycle after a port reset, a core reset
-                                   that ends from 11 ``core_clk`` cycles before to 8 after the ``cfg_clk``
-                                   edge that takes a request, ADC samples from the first cycle after a core
-                                   reset with a packet start after exactly 20 samples, and decisions on the
-                                   first credits
-``test=power_up +order=O``         Power-up from a random start state (``+verilator+rand+reset+2``, seeds 1
-                                   to 3). ``together`` releases both resets at their minimum lengths,
-                                   ``core_first`` holds the port reset while the core runs a packet, and
-                                   ``port_first`` holds the core reset while a read waits for it. A packet
-                                   with decision and register traffic follows.
-================================== ========================================================================
++------------------------------------+--------------------------------------------------------------------------+
+| Run                                | Checks                                                                   |
++====================================+==========================================================================+
+| ``test=registers``                 | Reset values, masks, read-only and unmapped addresses, counters and      |
+|                                    | ``CLEAR``, each reset alone and both in each order, and requests raised  |
+|                                    | while the core is in reset                                               |
++------------------------------------+--------------------------------------------------------------------------+
+| ``test=credits``                   | Decision traffic with six core resets in mid-traffic and both resets     |
+|                                    | together, decisions during a core reset, one-stream symbols, drops at a  |
+|                                    | full FIFO and a saturated drop counter                                   |
++------------------------------------+--------------------------------------------------------------------------+
+| ``test=traffic``                   | Each reset alone and both in four orders while the ADC, the FFT port     |
+|                                    | (ready random), the decisions and the register port all carry traffic,   |
+|                                    | and a long core reset with a packet start in it                          |
++------------------------------------+--------------------------------------------------------------------------+
+| ``test=stall``                     | Core resets with the lanes stalled and the ADC idle, so that the clock   |
+|                                    | gates are closed, a live overrun, ``STATUS`` bit 0 and its clear by a    |
+|                                    | core reset                                                               |
++------------------------------------+--------------------------------------------------------------------------+
+| ``test=sweep_core``,               | The core reset, the port reset or both asserted in each ``core_clk``     |
+| ``test=sweep_cfg``,                | cycle of a write and of a read, from the request to the end of the       |
+| ``test=sweep_both``                | return to zero, and the next three accesses                              |
++------------------------------------+--------------------------------------------------------------------------+
+| ``test=in_reset``                  | Every core port offered a transfer in each cycle of a core reset (ready  |
+|                                    | random, every beat held, one chain held, both resets), and requests      |
+|                                    | raised and dropped inside a port reset                                   |
++------------------------------------+--------------------------------------------------------------------------+
+| ``test=first_cycle``               | Register accesses in the first cycle after a port reset, a core reset    |
+|                                    | that ends from 11 ``core_clk`` cycles before to 8 after the ``cfg_clk``  |
+|                                    | edge that takes a request, ADC samples from the first cycle after a core |
+|                                    | reset with a packet start after exactly 20 samples, and decisions on the |
+|                                    | first credits                                                            |
++------------------------------------+--------------------------------------------------------------------------+
+| ``test=power_up +order=O``         | Power-up from a random start state (``+verilator+rand+reset+2``, seeds 1 |
+|                                    | to 3). ``together`` releases both resets at their minimum lengths,       |
+|                                    | ``core_first`` holds the port reset while the core runs a packet, and    |
+|                                    | ``port_first`` holds the core reset while a read waits for it. A packet  |
+|                                    | with decision and register traffic follows.                              |
++------------------------------------+--------------------------------------------------------------------------+
 
 In every run of the reset testbench, monitors check the ports in each cycle
 against the Interface specification (Clocks and resets, Function ports). A
@@ -200,48 +207,55 @@ the runs of the reset testbench (the main testbench's where marked) and the
 checks that cover it. Every reset has the minimum length of the Interface
 specification (Clocks and resets) unless a case names a longer one.
 
-========================== ==================================== ======================================================
-Requirement                Runs                                 Checks
-========================== ==================================== ======================================================
-"what a reset of one clock ``test=registers``,                  After a core reset every register reads its reset
-domain alone does"         ``test=traffic``, ``test=stall``,    value, the FIFOs return exactly 8 credits, no stale
-                           ``test=credits``,                    sample leaves after closed clock gates, and the
-                           ``test=sweep_cfg``, main             overrun flag is clear. After a port reset every
-                           ``test=reset``                       register keeps its value and the core's beats and
-                                                                credits go on. An access that a port reset cuts either
-                                                                takes effect or is lost, and is never acknowledged.
-"no port accepts a         ``test=in_reset``,                   Packet starts and decisions offered in each cycle of a
-transfer while the logic   ``test=power_up +order=port_first``, core reset start nothing and return no credit.
-behind it is in reset"     every run                            Requests raised inside a port reset are never
-                                                                performed. The port checks above for ``dmN_credit``,
-                                                                ``fftN_valid`` and ``cfg_ack``.
-"each reset alone, in      ``test=traffic``, ``test=in_reset``, Each reset at a random point with the ADC, FFT,
-mid-traffic"               ``test=credits``                     decision and register traffic running, then beats,
-                                                                credits and every register.
-"an access in the first    ``test=first_cycle``,                A request in the first ``cfg_clk`` cycle after a port
-cycle after each reset     ``test=registers``, the sweeps       reset. Requests taken in each ``core_clk`` cycle
-ends"                                                           around the end of a core reset: a read gives the reset
-                                                                value, a write takes effect, and neither is
-                                                                acknowledged before the release. The earliest packet
-                                                                start and decisions on the first credits.
-"each reset's minimum      every run                            Each reset is sampled low at exactly 16 ``core_clk``
-length"                                                         edges or 4 ``cfg_clk`` edges, unless a case names a
-                                                                longer one. The ``cfg_ack`` check judges the
-                                                                minimum-length core resets too (107 of them in
-                                                                ``test=sweep_core``).
-"at that length, alone and the sweeps, ``test=traffic``,        Alone in ``test=sweep_core`` and ``test=sweep_cfg``,
-together"                  ``test=power_up``                    together in ``test=sweep_both``, in ``test=traffic``
-                                                                (four orders) and at power-up.
-"from a random start       ``test=power_up``,                   Three power-up orders from random starts in Verilator.
-state"                     ``make sim-random``, main            ``make sim-random`` runs every case from three random
-                           ``test=reset``                       two-state starts in the simulator. The sign-off
-                                                                command runs the main testbench on the netlists from
-                                                                random starts.
-"in each cycle of a        the sweeps, ``test=first_cycle``     The reset asserted in each ``core_clk`` cycle of the
-transfer between clocks"                                        request, the acknowledge and the read data, and the
-                                                                core reset released in each cycle of the request's
-                                                                crossing.
-========================== ==================================== ======================================================
++----------------------------+--------------------------------------+--------------------------------------------------------+
+| Requirement                | Runs                                 | Checks                                                 |
++============================+======================================+========================================================+
+| "what a reset of one clock | ``test=registers``,                  | After a core reset every register reads its reset      |
+| domain alone does"         | ``test=traffic``, ``test=stall``,    | value, the FIFOs return exactly 8 credits, no stale    |
+|                            | ``test=credits``,                    | sample leaves after closed clock gates, and the        |
+|                            | ``test=sweep_cfg``, main             | overrun flag is clear. After a port reset every        |
+|                            | ``test=reset``                       | register keeps its value and the core's beats and      |
+|                            |                                      | credits go on. An access that a port reset cuts either |
+|                            |                                      | takes effect or is lost, and is never acknowledged.    |
++----------------------------+--------------------------------------+--------------------------------------------------------+
+| "no port accepts a         | ``test=in_reset``,                   | Packet starts and decisions offered in each cycle of a |
+| transfer while the logic   | ``test=power_up +order=port_first``, | core reset start nothing and return no credit.         |
+| behind it is in reset"     | every run                            | Requests raised inside a port reset are never          |
+|                            |                                      | performed. The port checks above for ``dmN_credit``,   |
+|                            |                                      | ``fftN_valid`` and ``cfg_ack``.                        |
++----------------------------+--------------------------------------+--------------------------------------------------------+
+| "each reset alone, in      | ``test=traffic``, ``test=in_reset``, | Each reset at a random point with the ADC, FFT,        |
+| mid-traffic"               | ``test=credits``                     | decision and register traffic running, then beats,     |
+|                            |                                      | credits and every register.                            |
++----------------------------+--------------------------------------+--------------------------------------------------------+
+| "an access in the first    | ``test=first_cycle``,                | A request in the first ``cfg_clk`` cycle after a port  |
+| cycle after each reset     | ``test=registers``, the sweeps       | reset. Requests taken in each ``core_clk`` cycle       |
+| ends"                      |                                      | around the end of a core reset: a read gives the reset |
+|                            |                                      | value, a write takes effect, and neither is            |
+|                            |                                      | acknowledged before the release. The earliest packet   |
+|                            |                                      | start and decisions on the first credits.              |
++----------------------------+--------------------------------------+--------------------------------------------------------+
+| "each reset's minimum      | every run                            | Each reset is sampled low at exactly 16 ``core_clk``   |
+| length"                    |                                      | edges or 4 ``cfg_clk`` edges, unless a case names a    |
+|                            |                                      | longer one. The ``cfg_ack`` check judges the           |
+|                            |                                      | minimum-length core resets too (107 of them in         |
+|                            |                                      | ``test=sweep_core``).                                  |
++----------------------------+--------------------------------------+--------------------------------------------------------+
+| "at that length, alone and | the sweeps, ``test=traffic``,        | Alone in ``test=sweep_core`` and ``test=sweep_cfg``,   |
+| together"                  | ``test=power_up``                    | together in ``test=sweep_both``, in ``test=traffic``   |
+|                            |                                      | (four orders) and at power-up.                         |
++----------------------------+--------------------------------------+--------------------------------------------------------+
+| "from a random start       | ``test=power_up``,                   | Three power-up orders from random starts in Verilator. |
+| state"                     | ``make sim-random``, main            | ``make sim-random`` runs every case from three random  |
+|                            | ``test=reset``                       | two-state starts in the simulator. The sign-off        |
+|                            |                                      | command runs the main testbench on the netlists from   |
+|                            |                                      | random starts.                                         |
++----------------------------+--------------------------------------+--------------------------------------------------------+
+| "in each cycle of a        | the sweeps, ``test=first_cycle``     | The reset asserted in each ``core_clk`` cycle of the   |
+| transfer between clocks"   |                                      | request, the acknowledge and the read data, and the    |
+|                            |                                      | core reset released in each cycle of the request's     |
+|                            |                                      | crossing.                                              |
++----------------------------+--------------------------------------+--------------------------------------------------------+
 
 Replay and scan rules
 ---------------------

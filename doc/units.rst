@@ -1,7 +1,7 @@
 Units and their interfaces
 ==========================
 
-The RTL follows the data flow of :doc:`specification`. One module is one file
+The RTL follows the data flow of the Specification. One module is one file
 in ``rtl/``. Every core-domain unit has ``clk`` (``core_clk``), ``rst``
 (its own registered copy of the synchronized core reset, active high) and
 ``scan_en`` (test enable of its clock gates). Constants are in
